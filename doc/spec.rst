@@ -1,0 +1,599 @@
+.. ============================================================================
+.. spec.rst
+.. Thebe-TCE block specification and plan
+.. ============================================================================
+
+=================================
+Thebe-TCE block specification
+=================================
+
+1 Design
+========
+
+Thebe-TCE encodes 4x4 RGB888 tiles into 64-bit ETC2 codes in the T, H and
+planar modes. Each render-output cluster of the GPU holds one encoder. A
+companion encoder covers the ETC1 individual and differential modes, and a
+selector downstream keeps the code with the lower error, pairing the two
+encoders' codes cycle for cycle.
+
+The block is one flat ASAP7 design, ``thebe_tce``, clocked at 1.0 GHz. It
+contains about 50,000 standard cells and 14 register-file macros. Tiles enter
+on the west edge with a 24-bit tag and leave as codes on the east edge in
+arrival order. Each code carries its 22-bit squared error, the tile's tag and
+a 2-bit mode.
+
+The search width is the package constant ``tce_pkg::LANES`` (L), 4 or 8. A
+block takes 1,024/L cycles at four candidates per mode. The first synthesis was
+run at both values, and L was set to 4, whose netlist of 48,284 cells (buffers
+and ties aside) lies nearest the planned 50,000. The L=8 netlist had 65,648.
+A block therefore takes 256 cycles, and two encoders per cluster, or L=8 in a
+larger outline, would be needed for 1080p60.
+
+2 Pipeline and units
+====================
+
+The block is a four-stage pipeline: ingress, cluster generation, search with
+the planar fitter alongside, and packing. The units are listed in the
+following table. Each is one SystemVerilog module in its own file.
+
+=====================  =====================================================
+Module                 Function
+=====================  =====================================================
+``thebe_tce``          top level, wiring only
+``tce_pkg``            L, distance table, widths, register map
+``tce_ingress``        input register, write pointer, tag FIFO, occupancy,
+                       read arbitration, ``tile_ready``
+``tce_tile_buffer``    six 64x64 macro wrappers, one tile per address
+``tce_cluster``        two-group splits, centroids, RGB444 candidates, rank
+``tce_cand_banks``     eight 32x46 macro wrappers, one per candidate slot
+``tce_search_seq``     block and window schedule, pixel and candidate
+                       broadcast, output reservation
+``tce_lane``           paint colors, nearest paint, error accumulate (x L)
+``tce_compare``        best lane per window, running best T and H,
+                       3-way select
+``tce_planar``         least-squares fit, RGB676 rounding, planar error
+``tce_packer``         ETC2 bit packing, output register
+``tce_reg_if``         register port on ``reg_clk``, crossing to the core
+``tce_csr``            control and status registers
+``tce_bist``           March C- controller for all 14 macros
+``tce_sram_64x64``     macro wrapper: BIST mux, read register, BIST compare
+``tce_sram_32x46``     macro wrapper: BIST mux, read register, BIST compare
+``tce_clock_gate``     integrated clock gate cell
+``tce_sync``           two-flop synchronizer
+``tce_reset_sync``     reset synchronizer
+=====================  =====================================================
+
+3 Pixels and colors
+===================
+
+A tile holds 16 pixels in raster order. Pixel p, for p = 0 to 15, lies in
+column x = p mod 4 and row y = p div 4, and occupies
+``tile_data[24p+23:24p]`` with red in the upper byte and blue in the lower.
+
+A 4-bit color component q is expanded to 8 bits as 17q. A 6-bit component q
+expands to (q << 2) | (q >> 4), and a 7-bit component to (q << 1) | (q >> 6).
+An RGB444 color is written {R, G, B} with red in bits 11 to 8, and its value
+for ordering is 256R + 16G + B.
+
+The squared error of a decoded tile is the sum, over all 16 pixels and the
+three channels, of the squared difference between the decoded and the
+original 8-bit component.
+
+4 Block schedule
+================
+
+4.1 Windows
+-----------
+
+The search stage works on one block at a time in windows. A window is one
+candidate slot presented to all L lanes for 16 cycles, one pixel per cycle in
+raster order. Lane l uses distance entry l at L=8. At L=4 each slot takes two
+windows (passes), and lane l uses entry l in pass 0 and entry l+4 in pass 1.
+
+The windows of a block run T slot 0 to T slot c-1, then H slot 0 to H slot
+c-1, where c is the block's candidate count, with both passes of a slot back
+to back at L=4. A block at full count therefore takes 8 x 16 x 8/L = 1,024/L
+cycles. The first window of the next block follows the last window of this
+one without an idle cycle when its tile and candidates are ready and the
+gates of section 10.2 are open.
+
+A disabled mode contributes no windows. A block with no T or H window
+(planar only, or every mode disabled) gets one empty window of 16 cycles,
+whose lane results are ignored, so that every block has a last window and
+passes the gates of section 10.2.
+
+4.2 Candidate settings
+----------------------
+
+The settings of a block are the three mode enables and the candidate count.
+They are sampled from CTRL once, when the cluster generator starts the block,
+and travel with it to the search stage and the packer. One block therefore
+never sees two settings.
+
+5 Cluster generation
+====================
+
+The cluster generator turns one tile into four T and four H candidates. It
+may work up to 32 blocks ahead of the search stage, the depth of the
+candidate banks, and takes no more than 1,024/L cycles per block.
+
+5.1 Splits
+----------
+
+Four splits are formed, one per axis k. The axis value of pixel p is
+v(p) = R + G + B for k = 0, R for k = 1, G for k = 2 and B for k = 3. With
+S = sum of v(p) over the tile, pixel p belongs to the upper group when
+16 v(p) > S and to the lower group otherwise. The lower group is never empty.
+n1 is the size of the upper group and n0 = 16 - n1.
+
+5.2 Centroid quantization
+-------------------------
+
+For each group g with n members and channel sum s, the RGB444 component is
+
+    q = floor((2s + 17n) / (34n))
+
+which is the 4-bit code nearest to s / (17n), with halves rounded up. It
+lies between 0 and 15. When the upper group is empty its color equals the
+lower group's.
+
+5.3 Candidates and rank
+-----------------------
+
+Split k gives T candidate k and H candidate k, written to candidate slot k
+of each mode. Each candidate holds color A, color B, a 16-bit membership mask
+(bit p for pixel p) and a 6-bit rank.
+
+============  ===================================  =========================
+Candidate     Color A and color B                  Mask bit p set when
+============  ===================================  =========================
+H, axis k     A = upper group, B = lower group     pixel p is in the upper
+                                                   group
+T, axis k     n1 <= n0: A = upper, B = lower       pixel p is in the group
+              n1 > n0: A = lower, B = upper        of color A
+============  ===================================  =========================
+
+In a T candidate color A is the single paint color, taken from the smaller
+group (the upper one when both hold eight pixels). The rank is
+|RA - RB| + |GA - GB| + |BA - BB| over the 4-bit components, from 0 to 45,
+and is the same for both candidates of a split.
+
+A candidate bank entry is 46 bits wide, as the following table shows.
+
+==========  ===================
+Bits        Field
+==========  ===================
+45:34       color A {R, G, B}
+33:22       color B {R, G, B}
+21:6        membership mask
+5:0         rank
+==========  ===================
+
+6 Search lane
+=============
+
+6.1 Paint colors
+----------------
+
+A lane with distance entry e uses the distance d from the table
+{3, 6, 11, 16, 23, 32, 41, 64}. With A and B expanded to 8 bits and every sum
+clamped to 0 to 255, the four paints of a window are as follows.
+
+=======  =============  =============
+Paint    T window       H window
+=======  =============  =============
+0        A              A + d
+1        B + d          A - d
+2        B              B + d
+3        B - d          B - d
+=======  =============  =============
+
+Paint 0 belongs to color A in a T window, and paints 0 and 1 in an H window.
+The rest belong to color B.
+
+6.2 Nearest paint
+-----------------
+
+For each pixel the lane forms the squared RGB distance to each paint and
+picks the paint with the smallest distance. On equal distance it prefers a
+paint that belongs to the pixel's own color (color A when the pixel's mask
+bit is set, else color B), and then the lower paint number. The chosen
+distance is added to the window's error, and the chosen paint number is the
+pixel's 2-bit index.
+
+6.3 Lane pipeline
+-----------------
+
+The lane has six stages, as the following table shows. The accumulate loop
+holds only the 22-bit adder, its clear at the first pixel and the result
+register. An error never exceeds 16 x 3 x 255^2 = 3,121,200, which fits in 22
+bits.
+
+=======  ==================================================
+Stage    Step
+=======  ==================================================
+1        paint colors, formed and clamped at the first pixel
+2        RGB differences to the four paints
+3        squares
+4        channel sums
+5        minimum of four with its index
+6        accumulate
+=======  ==================================================
+
+6.4 Invalid H results
+---------------------
+
+The decoder takes the low bit of an H distance index from the order of the
+two base colors (section 9.2). An H candidate whose two colors are equal can
+therefore carry only odd entries, and a lane with an even entry marks such a
+window's result invalid.
+
+7 Compare and selection
+=======================
+
+For each enabled mode the compare tree keeps the best valid window result
+of the block. Results are ordered by error, then by the lower distance
+entry, then by the higher rank, then by the lower slot.
+
+The packer then chooses among the best T result, the best H result and the
+planar result, each only when its mode is enabled, by the lower error. Ties
+go to T, then H, then planar. A block with every mode disabled still emits
+one code, with mode 3, error 0x3FFFFF and code 0, so that the selector keeps
+the companion code.
+
+8 Planar fit
+============
+
+8.1 Least-squares fit
+---------------------
+
+For each channel the fitter forms S, the sum of the component over the
+tile, X, the sum of x times the component, and Y, the sum of y times the
+component. The least-squares O, H and V values are N/80 with
+
+    NO = 23S - 6X - 6Y
+    NH = -S + 10X - 6Y
+    NV = -S - 6X + 10Y
+
+8.2 RGB676 rounding
+-------------------
+
+Each value is rounded to the nearest code of its width, with halves rounded
+up, and clamped to the code range, as the following table shows. Floor
+division rounds towards minus infinity, and every negative quotient clamps to
+0. NO lies between -7,650 and 28,050, and NH and NV between -13,260 and
+33,660.
+
+=========  ======  ===========================================
+Channel    Bits    Code
+=========  ======  ===========================================
+red        6       clamp(floor((63N + 10200) / 20400), 0, 63)
+green      7       clamp(floor((127N + 10200) / 20400), 0, 127)
+blue       6       clamp(floor((63N + 10200) / 20400), 0, 63)
+=========  ======  ===========================================
+
+8.3 Planar error
+----------------
+
+With O, H and V expanded to 8 bits, the decoded component at (x, y) is
+
+    clamp((x (H - O) + y (V - O) + 4 O + 2) >> 2, 0, 255)
+
+where the shift is arithmetic. The value before the shift lies between -508
+and 1,532. The planar error is the squared error of these values against the
+tile.
+
+8.4 Timing
+----------
+
+The fitter reads the search tile register. It must finish within
+7 x 16 x 8/L cycles of the register's load (112 at L=8), so that a block at
+full count never waits for it. A shorter block waits for the planar result
+before its last window (section 10.2). The search tile register is not
+reloaded until the fitter has released it.
+
+9 Code layout
+=============
+
+Codes are numbered from bit 63 (first byte, most significant bit) to bit 0.
+The differential bit 33 is set in every mode. Pixel p, at column x and row y,
+takes code position i = 4x + y, with the high bit of its index in bit 16 + i
+and the low bit in bit i.
+
+The decoder tells the modes apart by overflow. With R = bits 63:59 and dR the
+signed value of bits 58:56, T mode is R + dR outside 0 to 31. Otherwise, with
+G = bits 55:51 and dG = bits 50:48, H mode is G + dG outside 0 to 31.
+Otherwise, with B = bits 47:43 and dB = bits 42:40, planar mode is B + dB
+outside 0 to 31.
+
+The encoder fills the free bits to force the required overflow. For a field
+whose fixed bits give u (two bits, the low part of the 5-bit value) and w
+(two bits, the low part of the 3-bit difference), the filler is 111 with a
+difference sign of 0 when u + w >= 4, and 000 with a sign of 1 otherwise.
+Where a field must not overflow, its top bit is set equal to the difference
+sign.
+
+9.1 T mode
+----------
+
+Base color 1 is color A and base color 2 is color B. The distance index is
+the entry e.
+
+=========  ==========================================
+Bits       Field
+=========  ==========================================
+63:61      filler, overflow of R
+60:59      A red bits 3:2 (u)
+58         difference sign
+57:56      A red bits 1:0 (w)
+55:52      A green
+51:48      A blue
+47:44      B red
+43:40      B green
+39:36      B blue
+35:34      e bits 2:1
+33         1
+32         e bit 0
+31:0       indices
+=========  ==========================================
+
+9.2 H mode
+----------
+
+The decoder forms the low bit of the distance index as 1 when base color 1
+is greater than or equal to base color 2, by the ordering value of section
+3. The packer therefore writes the pair in the order that gives entry e bit
+0. When color A and color B already give it, base color 1 is A and base
+color 2 is B. Otherwise they are swapped, and every index is XORed with 2.
+
+=========  ==========================================
+Bits       Field
+=========  ==========================================
+63         base 1 green bit 3 (no R overflow)
+62:59      base 1 red
+58:56      base 1 green bits 3:1
+55:53      filler, overflow of G
+52         base 1 green bit 0 (u, high)
+51         base 1 blue bit 3 (u, low)
+50         difference sign
+49:48      base 1 blue bits 2:1 (w)
+47         base 1 blue bit 0
+46:43      base 2 red
+42:40      base 2 green bits 3:1
+39         base 2 green bit 0
+38:35      base 2 blue
+34         e bit 2
+33         1
+32         e bit 1
+31:0       indices
+=========  ==========================================
+
+9.3 Planar mode
+---------------
+
+O, H and V are the RGB676 codes of section 8.2.
+
+=========  ==========================================
+Bits       Field
+=========  ==========================================
+63         O red bit 1 (no R overflow)
+62:57      O red
+56         O green bit 6
+55         O green bit 1 (no G overflow)
+54:49      O green bits 5:0
+48         O blue bit 5
+47:45      filler, overflow of B
+44:43      O blue bits 4:3 (u)
+42         difference sign
+41:40      O blue bits 2:1 (w)
+39         O blue bit 0
+38:34      H red bits 5:1
+33         1
+32         H red bit 0
+31:25      H green
+24:19      H blue
+18:13      V red
+12:6       V green
+5:0        V blue
+=========  ==========================================
+
+10 Code latency and flow control
+================================
+
+10.1 Code latency
+-----------------
+
+Cycle 0 is the clock edge that writes a block's last accumulate. The code
+must be in the output register by cycle 8, because the selector pairs it
+cycle for cycle with the companion encoder. The pipeline uses five cycles, as
+the following table shows.
+
+=======  =====================================================
+Cycle    Step
+=======  =====================================================
+1        compare tree, L lanes to 2
+2        last level and merge with the running best of the mode
+3        3-way select of best T, best H and planar
+4        pack: H base order, index remap, overflow bits, indices
+5        output register written, ``code_valid`` high
+=======  =====================================================
+
+10.2 Last-window gate
+---------------------
+
+A code must never wait after its last accumulate. The search sequencer
+therefore holds one reservation of the output register. It takes the
+reservation when it starts a block's last window and releases it when that
+block's code is accepted at the port or the block is discarded. A last window
+starts only when the reservation is free and, if planar is enabled for the
+block, the block's planar result is ready. Under continuous ``code_ready`` at
+full candidate count none of these stalls. Blocks of a single window (one
+mode at count 1) wait for the previous code's acceptance.
+
+10.3 Buffer entries
+-------------------
+
+An input buffer entry and its tag are freed together, when the block's code
+is accepted at the port. The 64 entries therefore bound every tile from its
+acceptance to its code. ``tile_ready`` is high when a free entry exists, the
+core is out of reset and BIST is idle.
+
+11 Clocks, resets and modes
+===========================
+
+11.1 Clocks
+-----------
+
+The block has two asynchronous clocks, as the following table shows.
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in every
+mode. Derates are 5% early and late on cells and nets, and 10% on the
+macros, which have typical views only.
+
+=============  =========  =========  =========
+Clock          func       bist       shift
+=============  =========  =========  =========
+``core_clk``   1.000 ns   1.000 ns   10.0 ns
+``reg_clk``    4.000 ns   4.000 ns   10.0 ns
+=============  =========  =========  =========
+
+11.2 Resets
+-----------
+
+Each clock has its own active-low reset, ``core_rst_n`` and ``reg_rst_n``.
+Each passes a reset synchronizer of two flops with asynchronous clear and
+then two ordinary flops on its clock, so that both its assertion and its
+release reach the logic on a clock edge. An asynchronous assertion that
+reached synchronous reset inputs directly could clear some flops of a
+register at an edge and miss others. All other flops reset synchronously,
+because no ASAP7 scan flop has an asynchronous reset. Every clock gate's
+enable includes the synchronized reset, so that a synchronous reset reaches
+flops behind a closed gate, and macro enables are held low during reset. In
+``test_mode`` the synchronizers are bypassed and the port resets act
+directly.
+
+A core reset alone empties the input buffer and the candidate banks, flushes
+the pipeline, returns the control registers to their defaults and stops
+BIST. ``tile_ready`` and ``code_valid`` are low during it. A register request
+during a core reset is not acknowledged until the core is out of reset. The
+core-side handshake flops (request synchronizer, acknowledge and read data)
+are cleared by the handshake's return to idle, not by the core reset, so a
+transfer that the core has already answered completes with its data. The
+``bist_start`` synchronizer and its edge flop are also outside the core reset
+and keep sampling the pin during it, so only a rise at the pin after the
+reset starts a BIST run.
+
+A register reset alone abandons any transfer. ``reg_ack`` is low during it,
+and a write that the core had already performed stays performed.
+
+The minimum length of each reset is 32 ns, which covers 32 core cycles, 8
+register cycles and the return of the four-phase handshake to idle.
+
+11.3 Modes
+----------
+
+The three modes are set by pins and state, as the following table shows.
+Clock gates work in all three, with their test enable tied to ``scan_en``.
+
+=========  =============  ===========  ========  ================================
+Mode       ``test_mode``  ``scan_en``  BIST      Timed
+=========  =============  ===========  ========  ================================
+func       0              0            idle      functional paths, BIST muxes in
+bist       0              0            active    BIST paths to and from macros
+shift      1              1            held      scan chains at 100 MHz
+=========  =============  ===========  ========  ================================
+
+12 Memory BIST
+==============
+
+A rising edge of ``bist_start``, after its synchronizer, takes the block out
+of functional operation at once. ``tile_ready`` drops. Every block whose last
+accumulate has not happened is discarded and counted in STATUS. Every input
+buffer entry is freed, including the entry of a code that is past its last
+accumulate. Such a code still reaches the output register and stays there
+until it is accepted, and its acceptance frees nothing.
+
+March C- then runs on all 14 macros at once with solid backgrounds, a fixed
+number of cycles after the synchronized start, whatever ``code_ready`` does.
+Its elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and
+up(r0), ten operations per address. The 64-deep macros sweep 64 addresses and
+the 32-deep macros only their own 32. Each wrapper compares its registered
+read data with the expected background and holds a sticky fail flag.
+
+``bist_done`` rises when the run ends and ``bist_fail`` is the OR of the 14
+flags. Both hold until the next start, and the flags are read in the BIST
+register. The buffers are then empty and ``tile_ready`` returns. A run takes
+640 operation cycles plus the synchronizer and pipeline, under the 2,000
+cycles allowed from ``bist_start`` to ``bist_done``. A rise of ``bist_start``
+during a run is ignored.
+
+13 Scan
+=======
+
+Scan has 16 chains of at most 800 flops, BIST logic included. Chains 0 to 14
+are on ``core_clk`` and chain 15 on ``reg_clk``, so no chain crosses a clock
+and no lockup latch is needed. Synchronizer and reset-synchronizer flops stay
+out of the chains. Flops are swapped to scan flops after floorplanning and
+stitched by location.
+
+14 Floorplan
+============
+
+14.1 Size
+---------
+
+The outline is a 1.6:1 rectangle, long side east-west, sized for 52%
+utilization (standard cells and macros over the core). The cell area comes
+from the synthesized netlist at the chosen L and includes room for hold
+buffers on the macro inputs. Section 14.3 gives the figures.
+
+14.2 Regions
+------------
+
+The floorplan follows the data flow from west to east, as the following table
+shows. Each region's width comes from its own units' cell and macro area at
+52%.
+
+=============  ==========================================================
+Region         Contents
+=============  ==========================================================
+west           input register, six input-buffer macros in two columns of
+               three around a wrapper channel, tag FIFO, cluster generator
+middle         eight candidate banks in two columns of four facing one
+               shared channel, search sequencer, planar fitter
+east           L lanes in two rows around the pixel broadcast, compare tree
+               in their centre, packer beside the east pins
+south strip    register port, control registers, BIST controller, test pins
+=============  ==========================================================
+
+Macros are placed unrotated (R0 or MY) on the placement grid, with a halo
+and a 10 um channel on their pin side for the wrapper, read register, BIST
+compare and hold buffers. A 15 x 15 um keep-out with a 2 um halo (17 x 17 um)
+sits in the north-east corner for the GPU's thermal sensor and process
+monitor. It holds no rows, cells or pins and no metal on M1 to M4. Signals
+route on M2 to M7, with pins on M4 and M6 on the west and east edges and on
+M5 and M7 on the south edge. M8 and M9 carry power only.
+
+14.3 Derived sizes
+------------------
+
+The derived sizes are recorded with the run that produced them in the runs
+table and in section 3 of the integration notes.
+
+15 Budgets
+==========
+
+The budgets are collected in the following table.
+
+=====================  =================================================
+Item                   Budget
+=====================  =================================================
+cells                  about 50,000; ceiling 100,000
+setup path             1,000 ps less 30 ps uncertainty and 5% derate
+macro read             218 ps plus 10% into the read register
+code latency           5 cycles planned, 8 allowed
+IR drop                2.5% of 0.70 V, 17.5 mV per rail
+SLVT                   at most 25% of cells
+BIST                   under 2,000 cycles from start to done
+macro hold             58 ps at FF, one to five buffers per input
+throughput             1,024/L cycles per block, sustained
+=====================  =================================================
