@@ -83,7 +83,8 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 valid while ``reg_ack`` is high. The requester then lowers ``reg_req``, and
 the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
 The core performs the access once, between the rise of ``reg_req`` and the
-rise of ``reg_ack``. A transfer takes about 6 register cycles each way.
+rise of ``reg_ack``. ``reg_ack`` rises five register cycles after ``reg_req``
+and falls two register cycles after it.
 
 4.2 Register map
 ----------------

@@ -485,8 +485,10 @@ reset starts a BIST run.
 A register reset alone abandons any transfer. ``reg_ack`` is low during it,
 and a write that the core had already performed stays performed.
 
-The minimum length of each reset is 32 ns, which covers 32 core cycles, 8
-register cycles and the return of the four-phase handshake to idle.
+A reset reaches the logic at the third edge of its clock after the pin
+falls, and releases it at the fourth edge after the pin rises. The minimum
+length of each reset is 32 ns, which covers 32 core cycles, 8 register cycles
+and the return of the four-phase handshake to idle.
 
 11.3 Modes
 ----------

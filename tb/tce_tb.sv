@@ -857,6 +857,64 @@ module tce_tb;
     reg_reset_release();
   endtask
 
+  // Core reset with a held code, pins sampled half a cycle after each edge
+  task automatic core_reset_timed();
+    if (!code_valid || code_ready) fail("no code held before the timed core reset");
+    @(posedge core_clk);
+    #(period * (0.1 + 0.8 * rnd(1000) / 1000.0));
+    core_reset_assert();
+
+    // Reset reaches the logic at the third edge
+    for (int edges = 1; edges <= 3; edges++) begin
+      @(posedge core_clk);
+      #(period * 0.5);
+      if (edges < 3 && !code_valid) fail($sformatf("code_valid low after core edge %0d of the reset, expected 3", edges));
+      if (edges == 3 && code_valid) fail("code_valid high after the third core edge of the reset");
+      if (edges == 3 && tile_ready) fail("tile_ready high after the third core edge of the reset");
+    end
+    #(RESET_LENGTH - ($realtime - core_fall_time));
+    core_reset_release();
+
+    // Released at the fourth edge
+    for (int edges = 1; edges <= 4; edges++) begin
+      @(posedge core_clk);
+      #(period * 0.5);
+      if (edges < 4 && tile_ready) fail($sformatf("tile_ready high after core edge %0d of the release, expected 4", edges));
+      if (edges == 4 && !tile_ready) fail("tile_ready low after the fourth core edge of the release");
+    end
+  endtask
+
+  // The request stays high through the reset, so only the reset can clear reg_ack
+  task automatic reg_reset_on_ack();
+    int waited;
+    @(posedge reg_clk);
+    #(REG_DRIVE);
+    if (reg_ack) fail("reg_ack high before a request");
+    reg_we = 0;
+    reg_addr = REG_ID;
+    reg_req = 1;
+    waited = 0;
+    while (!reg_ack && waited < 200) begin
+      @(posedge reg_clk);
+      #(REG_DRIVE);
+      waited++;
+    end
+    if (!reg_ack) fail("no reg_ack before the timed register reset");
+    #(0.1 + 2.7 * rnd(1000) / 1000.0);
+    reg_reset_assert();
+
+    // Reset reaches the acknowledge at the third edge
+    for (int edges = 1; edges <= 3; edges++) begin
+      @(posedge reg_clk);
+      #(REG_DRIVE);
+      if (edges < 3 && !reg_ack) fail($sformatf("reg_ack low after reg_clk edge %0d of the reset, expected 3", edges));
+      if (edges == 3 && reg_ack) fail("reg_ack high after the third reg_clk edge of the reset");
+    end
+    reg_drop_request();
+    #(RESET_LENGTH - ($realtime - reg_fall_time));
+    reg_reset_release();
+  endtask
+
   // ==========================================================================
   // Register transfers
   // ==========================================================================
@@ -1384,17 +1442,18 @@ module tce_tb;
     drain(DEPTH * BLOCK_CYCLES + 3000);
     quiet_check();
 
-    // Held code through a reset
-    set_sink(0, 0, 1);
-    start_tiles(1, 100, 10, 1, 0, TILE_COUNT);
-    start = cyc;
-    while (!code_valid && cyc < start + 3000) @(posedge core_clk);
-    wait_cycles(100);
-    wait_fraction();
-    core_reset_pulse(RESET_LENGTH);
-    stop_tiles();
-    wait_cycles(300);
-    quiet_check();
+    // Held code through a reset, edges counted
+    for (int trial = 0; trial < 4; trial++) begin
+      set_sink(0, 0, 1);
+      start_tiles(1, 100, 10, 1, 0, TILE_COUNT);
+      start = cyc;
+      while (!code_valid && cyc < start + 3000) @(posedge core_clk);
+      wait_cycles(100);
+      core_reset_timed();
+      stop_tiles();
+      wait_cycles(300);
+      quiet_check();
+    end
 
     // Reset start swept across register transfers
     set_sink(80, 0, 1);
@@ -1513,6 +1572,13 @@ module tce_tb;
       wait_fraction();
       reg_reset_pulse(RESET_LENGTH);
       expect_read(REG_ID, ID_VALUE, "ID after register reset");
+    end
+
+    // Register reset with reg_ack high, edges counted
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_cycles(100 + rnd(300));
+      reg_reset_on_ack();
+      expect_read(REG_ID, ID_VALUE, "ID after a register reset with reg_ack high");
     end
     stop_tiles();
     drain(DEPTH * BLOCK_CYCLES + 3000);
