@@ -129,7 +129,8 @@ Bits     Field        Function
 31:16    DISCARDED    tiles discarded by BIST starts, saturating at 0xFFFF
 =======  ===========  ===========================================================
 
-BLOCKS counts codes accepted at the output, wrapping at 2^32.
+BLOCKS counts codes accepted at the output, one core cycle after each
+transfer, wrapping at 2^32.
 
 The BIST fields are listed in the following table. Bits 2 to 7 of
 MACRO_FAIL are the input buffer banks 0 to 5, which hold tile bits 64b+63 to

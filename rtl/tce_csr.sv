@@ -103,12 +103,20 @@ module tce_csr
     end
   end
 
-  // Accepted codes, wrapping
+  // Accepted codes, wrapping. The accept strobe comes from the code_ready
+  // port, whose 500 ps budget leaves no room for a 32-bit increment, so the
+  // count is taken one cycle later.
+  logic accept_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      accept_q <= 1'b0;
       blocks_q <= 32'd0;
-    end else if (code_accept) begin
-      blocks_q <= blocks_q + 32'd1;
+    end else begin
+      accept_q <= code_accept;
+      if (accept_q) begin
+        blocks_q <= blocks_q + 32'd1;
+      end
     end
   end
 
