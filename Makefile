@@ -1,0 +1,204 @@
+# ============================================================================
+# Makefile
+# Thebe-TCE implementation flow, synthesis to placement
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+
+DESIGN       := thebe_tce
+THREADS      ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD     ?= openroad
+YOSYS        ?= yosys
+
+# ============================================================================
+# Sources and variant
+# ============================================================================
+
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES    ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),rtl/tce_pkg.sv $(filter-out rtl/tce_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+PKG_LANES    := $(shell sed -n 's/^ *localparam int LANES *= *\([0-9]*\);.*/\1/p' rtl/tce_pkg.sv)
+LANES        ?= $(PKG_LANES)
+
+# A trial lane count synthesizes a copy of the RTL with the package edited
+ifeq ($(LANES),$(PKG_LANES))
+VARIANT      := $(DESIGN)
+SYNTH_RTL    := $(RTL_FILES)
+else
+VARIANT      := $(DESIGN)_l$(LANES)
+SYNTH_RTL    := $(addprefix build/$(VARIANT)/,$(RTL_FILES))
+endif
+
+OUT          := build/$(VARIANT)
+KIT          := build/kit
+
+export RESULT_DIR := $(OUT)
+export KIT_DIR    := $(KIT)
+export THREADS
+export FLOW_HOME
+export LANES
+export SYNTH_FILES := $(SYNTH_RTL)
+
+# Yosys's ABC hangs with a long temporary folder
+export TMPDIR     := /tmp
+
+SETTINGS     := flow/settings.tcl
+SDC_FILES    := $(wildcard constraints/*.sdc)
+RUN_OPENROAD  = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fails clean clean-variant FORCE
+
+all: place
+
+# ============================================================================
+# Content signatures
+# ============================================================================
+
+# A stage reruns when the content of its inputs changes. Each signature is
+# rewritten only when its sums differ, so dates alone rebuild nothing.
+define sign
+	@mkdir -p $(dir $@)
+	@{ md5sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+KIT_GZ       := $(wildcard $(foreach vt,R L SL,$(foreach corner,SS TT FF,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(corner)_nldm_*.lib.gz)))
+KIT_PLAIN    := $(wildcard $(foreach vt,R L SL,$(foreach corner,SS TT FF,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_*.lib))) \
+                $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# Run-time copies of the Liberty files, unpacked for ABC
+$(KIT)/.unpacked:
+	@mkdir -p $(KIT)
+	@for file in $(KIT_GZ); do gunzip -c $$file > $(KIT)/$$(basename $$file .gz); done
+	@cp $(KIT_PLAIN) $(KIT)/
+	@touch $@
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(OUT)/1_synth.v
+
+$(OUT)/1_synth.sig: FORCE
+	$(call sign,$(RTL_FILES) $(SETTINGS) flow/synth.tcl,lanes=$(LANES) rtl=$(RTL_FILES))
+
+$(OUT)/1_synth.v: $(OUT)/1_synth.sig | $(KIT)/.unpacked
+ifneq ($(VARIANT),$(DESIGN))
+	@mkdir -p $(OUT)/rtl
+	@for file in $(RTL_FILES); do mkdir -p $(OUT)/$$(dirname $$file); cp $$file $(OUT)/$$file; done
+	@sed -i 's/^\( *localparam int LANES *= *\)[0-9]*;/\1$(LANES);/' $(OUT)/rtl/tce_pkg.sv
+endif
+	$(YOSYS) -c flow/synth.tcl > $(OUT)/1_synth.log 2>&1 || { tail -20 $(OUT)/1_synth.log; exit 1; }
+	@cat $(OUT)/1_synth.summary
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+# Stage number and name, script, input stage, extra inputs
+define stage
+$(OUT)/$(1).sig: $(OUT)/$(3) FORCE
+	$$(call sign,$(OUT)/$(3) $(SETTINGS) flow/common.tcl flow/$(2).tcl $(4),)
+
+$(OUT)/$(1).odb: $(OUT)/$(1).sig
+	$(RUN_OPENROAD) flow/$(2).tcl > $(OUT)/$(1).log 2>&1 || { tail -20 $(OUT)/$(1).log; exit 1; }
+	@cat $(OUT)/$(1).summary
+endef
+
+$(eval $(call stage,2_floorplan,floorplan,1_synth.v,flow/scan_swap.tcl $(SDC_FILES) $(OUT)/1_synth.flops $(OUT)/1_synth.sync))
+$(eval $(call stage,3_pdn,pdn,2_floorplan.odb,))
+$(eval $(call stage,4_place,place,3_pdn.odb,flow/scan_stitch.tcl $(SDC_FILES)))
+
+floorplan: $(OUT)/2_floorplan.odb
+pdn: $(OUT)/3_pdn.odb
+place: $(OUT)/4_place.odb $(OUT)/4_place.timing
+
+# ============================================================================
+# Timing by mode
+# ============================================================================
+
+TIMING_MODES ?= func bist
+
+# Slow-corner timing of a stage's database with the sign-off constraints
+define timing
+$(OUT)/$(1).timing.sig: $(OUT)/$(1).odb FORCE
+	$$(call sign,$(OUT)/$(1).odb $(SETTINGS) flow/common.tcl flow/timing.tcl $(SDC_FILES),modes=$(TIMING_MODES))
+
+$(OUT)/$(1).timing: $(OUT)/$(1).timing.sig
+	@rm -f $$@.new
+	@for mode in $(TIMING_MODES); do \
+	  MODE=$$$$mode STAGE=$(1) $(RUN_OPENROAD) flow/timing.tcl > $(OUT)/$(1).$$$$mode.log 2>&1 \
+	    || { tail -20 $(OUT)/$(1).$$$$mode.log; exit 1; }; \
+	  cat $(OUT)/$(1).$$$$mode.summary >> $$@.new; \
+	done
+	@mv $$@.new $$@
+	@cat $$@
+endef
+
+$(eval $(call timing,4_place))
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+CHECK_ODB    ?= $(OUT)/4_place.odb
+
+check-floorplan: $(OUT)/4_place.odb
+	CHECK_ODB=$(CHECK_ODB) $(RUN_OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a placed database with one macro rotated to R180,
+# and fail on the macro check, not on a crash or an unreadable input
+check-floorplan-fails: $(OUT)/4_place.odb
+	@mkdir -p $(OUT)/cases
+	$(RUN_OPENROAD) tests/cases/rotate_macro.tcl > $(OUT)/cases/rotate_macro.log 2>&1
+	@if CHECK_ODB=$(OUT)/cases/rotated_macro.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(OUT)/cases/check_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a rotated macro"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL)' $(OUT)/cases/check_floorplan.log
+	@grep -q '^FAIL macros .*R180' $(OUT)/cases/check_floorplan.log
+	@echo "check_floorplan failed on the rotated macro, as it must"
+
+# ============================================================================
+# Cleaning
+# ============================================================================
+
+clean-variant:
+	rm -rf $(OUT)
+
+clean:
+	rm -rf build/$(DESIGN) build/$(DESIGN)_l* $(KIT)
+
+# ============================================================================
+# Back end
+# ============================================================================
+
+-include flow/backend.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+SIGNOFF      ?= signoff
+CI_OUT       := build/ci
+
+# Model self-check, bench, coverage and mutants on the RTL, the flow through
+# placement, the early sign-off run on the placed database and the floorplan
+# check with its failing case. Each step stops the run on failure.
+ci:
+	@mkdir -p $(CI_OUT)
+	python3 model/test_model.py
+	$(SIGNOFF) run signoff/thebe_tce.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(THREADS)
+	$(MAKE) place THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/thebe_tce.toml --early $(OUT)/4_place.odb --out build/signoff/ci_early -j $(THREADS)
+	$(MAKE) check-floorplan check-floorplan-fails THREADS=$(THREADS)
+	@echo "ci: 6 passed, 0 failed"
+
+.PHONY: ci
