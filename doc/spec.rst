@@ -24,7 +24,7 @@ a 2-bit mode.
 
 The search width is the package constant ``tce_pkg::LANES`` (L), 4 or 8. A
 block takes 1,024/L cycles at four candidates per mode. The first synthesis was
-run at both values, and L was set to 4, whose netlist of 48,284 cells (buffers
+run at both values, and L was set to 4, whose netlist of 46,939 cells (buffers
 and ties aside) lies nearest the planned 50,000. The L=8 netlist had 65,648.
 A block therefore takes 256 cycles, and two encoders per cluster, or L=8 in a
 larger outline, would be needed for 1080p60.

@@ -1,0 +1,66 @@
+# ============================================================================
+# backend.mk
+# Clock tree to GDS and hand-off views
+# ============================================================================
+
+KLAYOUT      ?= klayout
+VIEWS        := build/views
+
+.PHONY: cts route finish gds views
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+$(eval $(call stage,5_1_cts,cts,4_place.odb,$(SDC_FILES)))
+$(eval $(call stage,5_2_route,route,5_1_cts.odb,$(SDC_FILES)))
+$(eval $(call stage,6_final,finish,5_2_route.odb,$(SDC_FILES)))
+
+cts: $(OUT)/5_1_cts.odb
+route: $(OUT)/5_2_route.odb
+finish: $(OUT)/6_final.odb
+
+# ============================================================================
+# Stream out
+# ============================================================================
+
+gds: $(OUT)/6_final.gds $(OUT)/layout.png
+
+$(OUT)/6_final.gds.sig: $(OUT)/6_final.odb FORCE
+	$(call sign,$(OUT)/6_final.def flow/gds.py,flow=$(FLOW_HOME))
+
+# KLayout writes the picture in the same run as the stream
+$(OUT)/6_final.gds: $(OUT)/6_final.gds.sig
+	$(KLAYOUT) -zz -r flow/gds.py \
+	  -rd platform_dir=$(PLATFORM_DIR) \
+	  -rd result_dir=$(OUT) \
+	  -rd design=$(DESIGN) \
+	  > $(OUT)/6_final.gds.log 2>&1 || { tail -20 $(OUT)/6_final.gds.log; exit 1; }
+	@tail -4 $(OUT)/6_final.gds.log
+
+$(OUT)/layout.png: $(OUT)/6_final.gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pins \
+              $(foreach corner,SS FF,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/views.sig: $(OUT)/6_final.odb FORCE
+	$(call sign,$(OUT)/6_final.odb $(SETTINGS) flow/common.tcl flow/views.tcl $(SDC_FILES),)
+
+# One session a corner, so that each view keeps its own corner's delays
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef &: $(VIEWS)/views.sig
+	CORNER=$* VIEWS_DIR=$(VIEWS) $(RUN_OPENROAD) flow/views.tcl > $(VIEWS)/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pins &: $(VIEWS)/views.sig
+	CORNER=none VIEWS_DIR=$(VIEWS) $(RUN_OPENROAD) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).gds: $(OUT)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@

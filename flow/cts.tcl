@@ -1,0 +1,235 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, post-tree timing repair at SS and FF
+# ============================================================================
+
+source flow/common.tcl
+
+read_db $result_dir/4_place.odb
+set block [ord::get_db_block]
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# The macros have a typical view only, which serves both corners
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [cell_libs $corner] [macro_libs]] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_sdc $flow_sdc
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+# The platform's clock wire (51 ohm/um) is far above the M5 that the tree
+# mostly runs on (19 ohm/um)
+set_wire_rc -clock -layer M5
+
+set_dont_use $place_dont_use
+
+# ============================================================================
+# Macro clock pins off the tree
+# ============================================================================
+
+# Each macro clock pin hangs alone on an ICG output in its wrapper. Left on,
+# the tree builder puts it on a macro tree of its own and clocks it apart
+# from the wrapper's flops, which the macro's 50 ps input hold then pays for.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![is_macro $inst]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# The clock gates' ICGx1 from synthesis takes 150 ps to drive a macro clock
+# pin of 25 fF. A stronger gate brings the macro clock close to its flops'.
+set gate_cell ICGx4_ASAP7_75t_L
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+  }
+}
+detailed_placement
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# LVT buffers keep the insertion delay and its spread between corners low.
+# Clusters of 20 sinks within 30 um keep leaf wires short in the macro
+# channels, and balanced levels keep the gated branches with the free ones.
+# Dummy loads are left out: with two corners loaded the tree builder finds
+# no layout for its dummy inverter (CTS-0118).
+set cts_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root      BUFx12_ASAP7_75t_L
+set cluster_size  20
+set cluster_width 30
+
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list $cts_buffers \
+  -root_buf $cts_root \
+  -sink_clustering_enable \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_width \
+  -balance_levels \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# ============================================================================
+# Macro clock pins back on the register tree
+# ============================================================================
+
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net
+  $iterm connect $net
+}
+
+# Each wrapper's clock gates move to the leaf net that clocks most of the
+# wrapper's own flops, so the macro is clocked from the same branch
+set gates {}
+set leaf_count [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    dict set leaf_count [regsub {\.u_(read|write)_gate\.u_icg$} [$inst getName] ""] {}
+  }
+}
+foreach inst [$block getInsts] {
+  set wrapper [regsub {\.[^.]*$} [$inst getName] ""]
+  if {![dict exists $leaf_count $wrapper] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    dict set leaf_count $wrapper [$net getName] \
+      [expr {[dict exists $leaf_count $wrapper [$net getName]] ? [dict get $leaf_count $wrapper [$net getName]] + 1 : 1}]
+  }
+}
+
+set moved_gates 0
+foreach gate $gates {
+  set counts [dict get $leaf_count [regsub {\.u_(read|write)_gate\.u_icg$} [$gate getName] ""]]
+  if {![dict size $counts]} {
+    continue
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set gate_clock [$gate findITerm CLK]
+  if {[[$gate_clock getNet] getName] ne $leaf} {
+    $gate_clock disconnect
+    $gate_clock connect [$block findNet $leaf]
+    incr moved_gates
+  }
+}
+
+# The buffers that the tree builder gave the gates alone now drive nothing
+set unloaded_buffers 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr unloaded_buffers
+      set found 1
+    }
+  }
+}
+
+# ============================================================================
+# Constraints against the built tree
+# ============================================================================
+
+# Port budgets count from the mean register arrival, which exists only now
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+set tree_wns_ps [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+set tree_whs_ps [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Hold fixing may use the platform's delay cells, which the *xp* pattern of
+# the dont-use list bars. A few ps of hold margin cover the difference
+# between placement parasitics and the routed extraction.
+set hold_margin_ps 6
+set hold_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $tns_end_percent -verbose
+
+unset_dont_use $hold_cells
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Save
+# ============================================================================
+
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+write_db $result_dir/5_1_cts.odb
+
+set flow_lines [list \
+  macro_clock_pins  [llength $macro_clock_pins] \
+  moved_gates       $moved_gates \
+  unloaded_buffers  $unloaded_buffers \
+  hold_buffers      $hold_buffers \
+  tree_wns_ss_ps    [format %.1f $tree_wns_ps] \
+  tree_whs_ff_ps    [format %.1f $tree_whs_ps]]
+foreach corner {SS FF} {
+  set scene [sta::find_scene $corner]
+  lappend flow_lines \
+    flow_wns_[string tolower $corner]_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]] \
+    flow_whs_[string tolower $corner]_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+
+# ============================================================================
+# Functional mode
+# ============================================================================
+
+# The func constraints only add case analysis and a false path to the flow
+# constraints, so reading them on top gives the functional mode
+read_sdc [dict get $mode_sdcs func]
+set_propagated_clock [all_clocks]
+
+set ss [sta::find_scene SS]
+set ff [sta::find_scene FF]
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $result_dir/5_1_cts.func.setup
+report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $result_dir/5_1_cts.func.hold
+
+write_summary 5_1_cts [concat [figure_lines] $flow_lines [list \
+  func_wns_ss_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $ss max]]] \
+  func_tns_ss_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss max]]] \
+  func_whs_ff_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $ff min]]] \
+  func_ths_ff_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ff min]]]]]

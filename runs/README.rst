@@ -1,0 +1,26 @@
+.. ============================================================================
+.. README.rst
+.. Thebe-TCE runs table and run records
+.. ============================================================================
+
+==============
+Thebe-TCE runs
+==============
+
+1 Runs table
+============
+
+Each run that decided something is listed in the following table, newest
+last. Slack is at the SS corner in func for setup and at FF for hold, in ps.
+Area is standard-cell area without fill, in um2. A dash means the stage was
+not reached or the figure was not measured.
+
+====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
+Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area      Record
+====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
+001   921a538   synthesis   -          -         -         -         -      8,636     001_trial_synthesis (L=4)
+001   921a538   synthesis   -          -         -         -         -      11,079    001_trial_synthesis (L=8)
+002   921a538   placement   -168.7     -1,361.2  -         -         -      7,154     002_placement
+002   b8d1c5d   placement   -7.6       -17.6     -         -         -      7,151     002_placement
+004   921a538   route       -181.0     -2,057.5  -3.1      0         0      7,440     004_first_route
+====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
