@@ -182,11 +182,24 @@ clean:
 
 -include flow/backend.mk
 
+SIGNOFF      ?= signoff
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level is rebuilt to GDS and views, then judged by the sign-off command
+# and the project's own checks of what it does not measure
+signoff: gds views
+	$(SIGNOFF) run signoff/thebe_tce.toml -j $(THREADS)
+	$(MAKE) check-floorplan THREADS=$(THREADS)
+
+.PHONY: signoff
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-SIGNOFF      ?= signoff
 CI_OUT       := build/ci
 
 # Model self-check, bench, coverage and mutants on the RTL, the flow through

@@ -7,10 +7,13 @@ include = "signoff/thebe_tce.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+out = "build/thebe_tce"
+
 [files]
-synth = "build/thebe_tce/1_synth.v"
-odb   = "build/thebe_tce/6_final.odb"
-gds   = "build/thebe_tce/6_final.gds"
+synth = "$out/1_synth.v"
+odb   = "$out/6_final.odb"
+gds   = "$out/6_final.gds"
 
 # ============================================================================
 # Modes
