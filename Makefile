@@ -192,9 +192,11 @@ SIGNOFF      ?= signoff
 # and the project's own checks of what it does not measure
 signoff: gds views
 	$(SIGNOFF) run signoff/thebe_tce.toml -j $(THREADS)
-	$(MAKE) check-floorplan THREADS=$(THREADS)
+	$(MAKE) check-floorplan scan-sim xreset-sim THREADS=$(THREADS)
 
 .PHONY: signoff
+
+-include flow/sim.mk
 
 # ============================================================================
 # Continuous integration
@@ -212,6 +214,7 @@ ci:
 	$(MAKE) place THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/thebe_tce.toml --early $(OUT)/4_place.odb --out build/signoff/ci_early -j $(THREADS)
 	$(MAKE) check-floorplan check-floorplan-fails THREADS=$(THREADS)
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) xreset-sim xreset-sim-fails
+	@echo "ci: 7 passed, 0 failed"
 
 .PHONY: ci

@@ -74,4 +74,6 @@ procedure is as follows.
 The scan flops have only an inverted output, so a chain inverts at each flop
 and a pattern reaches ``scan_out`` inverted once for every flop it passes.
 The chain lengths and the order of flops are written to
-``build/thebe_tce/scan_chains.txt`` by the stitching step.
+``build/thebe_tce/4_place.scan`` by the stitching step. ``make scan-sim``
+shifts a pattern through every chain of the final netlist and checks each
+length and polarity.

@@ -1,0 +1,67 @@
+# ============================================================================
+# sim.mk
+# Scan shift and four-state reset simulations
+# ============================================================================
+
+SIM_OUT      := $(OUT)/sim
+CELL_MODELS  ?= $(PLATFORM_DIR)/verilog/stdcell
+SCAN_CHAINS  ?= $(OUT)/4_place.scan
+SCAN_NETLIST ?= $(if $(wildcard $(OUT)/6_final.v),$(OUT)/6_final.v,$(SIM_OUT)/4_place.v)
+CUT_CHAIN    ?= 7
+
+.PHONY: scan-sim scan-sim-fails xreset-sim xreset-sim-fails
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+scan-sim: $(SCAN_NETLIST)
+	CELL_MODELS=$(CELL_MODELS) scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_OUT)/scan
+
+# Placed netlist, used until the final one exists
+$(SIM_OUT)/4_place.v: $(OUT)/4_place.odb
+	@mkdir -p $(SIM_OUT)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(RUN_OPENROAD) scripts/write_netlist.tcl > $(SIM_OUT)/4_place.v.log 2>&1 \
+	  || { tail -20 $(SIM_OUT)/4_place.v.log; exit 1; }
+
+# The bench must fail on a copy of the netlist with one flop bypassed in one
+# chain, on that chain alone
+scan-sim-fails: $(SCAN_NETLIST)
+	@mkdir -p $(SIM_OUT)/cases
+	python3 tests/cases/cut_scan_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(CUT_CHAIN) $(SIM_OUT)/cases/cut_chain.v
+	@if CELL_MODELS=$(CELL_MODELS) scripts/scan_shift.sh $(SIM_OUT)/cases/cut_chain.v $(SCAN_CHAINS) $(SIM_OUT)/cases/scan \
+	    > $(SIM_OUT)/cases/scan_shift.log 2>&1; then \
+	  echo "scan shift passed a cut chain"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) |passed' $(SIM_OUT)/cases/scan_shift.log
+	@grep -q '^FAIL chain *$(CUT_CHAIN) .* measured' $(SIM_OUT)/cases/scan_shift.log
+	@grep -qx '15 passed, 1 failed' $(SIM_OUT)/cases/scan_shift.log
+	@echo "scan shift failed on the cut chain, as it must"
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+xreset-sim:
+	CELL_MODELS=$(CELL_MODELS) scripts/xreset_sim.sh $(SIM_OUT)/xreset $(RTL_FILES)
+
+# The bench must fail on a scratch copy of the RTL whose packer no longer
+# resets code_valid, and fail on that output
+XRESET_CASE  := $(SIM_OUT)/cases/xreset
+
+xreset-sim-fails:
+	@rm -rf $(XRESET_CASE)/rtl
+	@mkdir -p $(XRESET_CASE)/rtl
+	@cp $(RTL_FILES) $(XRESET_CASE)/rtl/
+	sed -i "0,/code_valid *<= 1'b0;/{//d}" $(XRESET_CASE)/rtl/tce_packer.sv
+	@if cmp -s rtl/tce_packer.sv $(XRESET_CASE)/rtl/tce_packer.sv; then \
+	  echo "the reset of code_valid was not found"; exit 1; \
+	fi
+	@if CELL_MODELS=$(CELL_MODELS) scripts/xreset_sim.sh $(XRESET_CASE) $(addprefix $(XRESET_CASE)/rtl/,$(notdir $(RTL_FILES))) \
+	    > $(XRESET_CASE)/xreset_sim.log 2>&1; then \
+	  echo "four-state reset passed a missing reset"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) |passed' $(XRESET_CASE)/xreset_sim.log
+	@grep -q '^FAIL code_valid ' $(XRESET_CASE)/xreset_sim.log
+	@grep -qx '4 passed, 1 failed' $(XRESET_CASE)/xreset_sim.log
+	@echo "four-state reset failed on the missing reset, as it must"
