@@ -29,23 +29,26 @@ black_boxes = re.compile(r"^fakeregfile_")
 keepout_um = 17.0
 keepout_layers = [(19, 0), (20, 0), (30, 0), (40, 0), (18, 0), (21, 0), (25, 0), (35, 0)]
 
-# The picture shows the signal layers
-picture_size = (800, 520)
-picture_layers = {20, 30, 40, 50, 60, 70}
-
 # ============================================================================
 # Technology
 # ============================================================================
 
-# The .lyt's LEF paths count from the DEF's folder, so the run-time copy
-# lives beside the DEF. Elsewhere the stream loses its vias with a warning only.
 lefs = [os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform_dir, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts]
 lefs += [os.path.join(platform_dir, "lef", f"{macro}.lef") for macro in macros]
+lefs = [os.path.realpath(lef) for lef in lefs]
+for lef in lefs:
+    if not os.path.isfile(lef):
+        sys.exit(f"[ERROR] missing {lef}")
 
+# The LEF paths in the run-time .lyt are absolute. KLayout counts relative
+# ones from the DEF's folder as the system resolves it, and build/ is a
+# symbolic link, so a relative path misses the LEFs. The reader then makes
+# dummy macros of no size, which puts every flipped cell off its place, and
+# drops the DEF's vias, with warnings only.
 with open(os.path.join(platform_dir, "KLayout", "asap7.lyt")) as file:
     lyt = file.read()
-entries = "".join(f"<lef-files>{os.path.relpath(lef, result_dir)}</lef-files>" for lef in lefs)
+entries = "".join(f"<lef-files>{lef}</lef-files>" for lef in lefs)
 lyt = re.sub(r"<lef-files>.*?</lef-files>", lambda match: entries, lyt, count=1)
 lyt_file = os.path.join(result_dir, "klayout.lyt")
 with open(lyt_file, "w") as file:
@@ -91,6 +94,49 @@ merged.write(gds_file)
 print(f"[INFO] wrote {gds_file}")
 
 # ============================================================================
+# Placement
+# ============================================================================
+
+# Each instance must sit where the DEF puts it: the lower-left corner of its
+# LEF outline, turned to the DEF orientation, on the DEF point.
+sizes = {}
+for lef in lefs:
+    with open(lef) as file:
+        for name, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", file.read(), re.M | re.S):
+            sizes[name] = pya.DBox(0, 0, float(width), float(height))
+
+orientations = {"N": pya.DTrans.R0, "W": pya.DTrans.R90, "S": pya.DTrans.R180, "E": pya.DTrans.R270,
+                "FS": pya.DTrans.M0, "FW": pya.DTrans.M45, "FN": pya.DTrans.M90, "FE": pya.DTrans.M135}
+
+with open(def_file) as file:
+    def_text = file.read()
+units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1))
+components = re.search(r"^COMPONENTS.*?^END COMPONENTS", def_text, re.M | re.S).group(0)
+placements = {}
+for name, master, x, y, orientation in re.findall(
+        r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", components, re.M):
+    turn = orientations[orientation]
+    corner = pya.DPoint(int(x) / units, int(y) / units)
+    placements[name.replace("\\", "")] = (master, pya.DTrans(corner - turn.trans(sizes[master]).p1) * turn)
+
+misplaced = []
+found = 0
+for instance in top.each_inst():
+    name = instance.property(1)
+    if name is None:
+        continue
+    found += 1
+    master, trans = placements.get(name, (None, None))
+    if instance.cell.name != master or instance.dcplx_trans != pya.DCplxTrans(trans):
+        misplaced.append(f"{name} ({instance.cell.name}) at {instance.dcplx_trans}, DEF {master} at {trans}")
+print(f"[INFO] instances checked against the DEF: {found} of {len(placements)}, misplaced {len(misplaced)}")
+for line in misplaced[:10]:
+    print(f"[ERROR] {line}")
+if misplaced or found != len(placements):
+    print("[ERROR] the stream does not hold the DEF's placement")
+    errors += 1
+
+# ============================================================================
 # Keep-out
 # ============================================================================
 
@@ -114,16 +160,51 @@ if inside:
 # ============================================================================
 
 view = pya.LayoutView()
-view.load_layout(gds_file, True)
-view.load_layer_props(os.path.join(platform_dir, "KLayout", "asap7.lyp"))
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+picture = view.cellview(view.load_layout(gds_file, True)).layout()
+picture_top = picture.cell(design)
+
+# Rows, macro outlines and the keep-out go on layers 1000 to 1002 of the
+# picture only. The register files are empty cells, so the view has no
+# outline of its own for them.
+row_height = 0.27
+rows = picture_top.shapes(picture.layer(1000, 0))
+for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", def_text, re.M):
+    rows.insert(pya.DBox(0, 0, int(count) * int(step) / units, row_height).moved(int(x) / units, int(y) / units))
+outlines = picture_top.shapes(picture.layer(1001, 0))
+for master, trans in placements.values():
+    if black_boxes.match(master):
+        outlines.insert(trans * sizes[master])
+picture_top.shapes(picture.layer(1002, 0)).insert(keepout.to_dtype(merged.dbu))
+
+# Later entries are drawn over earlier ones
+styles = [
+    # source    fill      frame     pattern  width
+    ("235/0",   0xffffff, 0x404040, 1,       1),    # die
+    ("1000/0",  0xe4e4e4, 0xe4e4e4, 0,       0),    # rows
+    ("80/0",    0xf8e0c4, 0xf8e0c4, 0,       0),    # M8
+    ("90/0",    0xe3d7f1, 0xe3d7f1, 0,       0),    # M9
+    ("1001/0",  0xbcd2ee, 0x1f4e9a, 0,       2),    # macros
+    ("1002/0",  0xd62728, 0xd62728, 5,       2),    # keep-out
+]
+view.clear_layers()
+for source, fill, frame, pattern, width in styles:
+    properties = pya.LayerProperties()
+    properties.source = source
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = pattern
+    properties.width = width
+    view.insert_layer(view.end_layers(), properties)
+
 view.max_hier()
-layer = view.begin_layers()
-while not layer.at_end():
-    node = layer.current()
-    node.visible = node.source_layer in picture_layers
-    layer.next()
-view.zoom_fit()
-view.save_image(png_file, *picture_size)
+picture_width = 800
+extent = picture_top.dbbox().enlarged(1.0)
+view.zoom_box(extent)
+view.save_image(png_file, picture_width, int(round(picture_width * extent.height() / extent.width())))
 print(f"[INFO] wrote {png_file}")
 
 if errors:
