@@ -33,7 +33,7 @@ source /opt/signoff/sdc.tcl
 # inputs, and the tester drives every pin against the shift clock
 set core_outside [at_mean_arrival core_clk]
 set core_inputs  [get_ports {core_rst_n tile_data[*] tile_tag[*] tile_valid code_ready
-                             bist_start test_mode scan_en scan_in[0] scan_in[1] scan_in[2]
+                             test_mode scan_en scan_in[0] scan_in[1] scan_in[2]
                              scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
                              scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
                              scan_in[14]}]
@@ -60,3 +60,24 @@ set_input_delay  {*}$reg_outside -max 4000 $reg_inputs
 set_input_delay  {*}$reg_outside -min 0    $reg_inputs
 set_output_delay {*}$reg_outside -max 4000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0    $reg_outputs
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Test mode takes each reset past its synchronizer, whose cleared flops
+# nothing reads in shift. Removal at their clear pins is therefore no real
+# check and is cut. The direct reset paths keep their hold checks.
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}] \
+  -to [get_pins {u_core_reset.stage1_q_reg/RESETN u_core_reset.stage2_q_reg/RESETN
+                 u_reg_reset.stage1_q_reg/RESETN u_reg_reset.stage2_q_reg/RESETN}]
+
+# ============================================================================
+# BIST
+# ============================================================================
+
+# bist_start stays asynchronous in shift and enters a two-flop synchronizer.
+# The shift port budget bounds it, and the synchronizer, not a hold check,
+# guards it.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports bist_start]
+set_false_path -hold -from [get_ports bist_start]

@@ -66,23 +66,32 @@ reason = "an outside pin, synchronized in the BIST controller"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_if.req_q"]
-reason = "register request into the core domain"
+from   = ["u_reg_if.req_q_reg", "u_reg_if.core_ack_q_reg"]
+reason = "register request into the core domain, acknowledge back to the register domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_if.hold_we_q", "u_reg_if.hold_addr_q", "u_reg_if.hold_wdata_q"]
-reason = "held from the request capture until the handshake returns to idle, read only after the synchronized request"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg_if.core_ack_q"]
-reason = "acknowledge back to the register domain"
+from   = ["acc_addr[*]_reg", "acc_wdata[*]_reg", "acc_we_reg"]
+reason = "request fields held from the request capture until the handshake returns to idle, read only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_if.core_rdata_q"]
-reason = "held in core flops while the acknowledge is high, captured on the synchronized acknowledge"
+from   = ["u_reg_if.core_rdata_q[*]_reg"]
+reason = "read data held in core flops while the acknowledge is high, captured on the synchronized acknowledge"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[3]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds these write-data bits: CTRL uses bits 0 to 2 and 6 to 4, and the other registers are read-only"
 
 # ============================================================================
 # Scan
