@@ -23,4 +23,15 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 002   921a538   placement   -168.7     -1,361.2  -         -         -      7,154     002_placement
 002   b8d1c5d   placement   -7.6       -17.6     -         -         -      7,151     002_placement
 004   921a538   route       -181.0     -2,057.5  -3.1      0         0      7,440     004_first_route
+005   bfd63e3   tree        -0.9       -0.9      -42.1     -         -      7,474     005_first_signoff
+005   bfd63e3   route       +0.4       0.0       +6.1      0         0      -         005_first_signoff
+005   e71ffd0   sign-off    +5.6       0.0       +0.3      0         92     7,399     005_first_signoff
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
+
+2 RTL freeze
+============
+
+The RTL was frozen at commit e71ffd0, after the first full sign-off run on the
+routed block (run 005). Later RTL changes need a reason from a report, a
+review or a failing test. At freeze, 52% utilization gives a die of
+177.12 x 112.32 um (19,894 um2) with a core of 172.8 x 108.0 um.

@@ -110,3 +110,7 @@ reason = "scan flops are swapped after floorplanning and stitched by location af
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# The specification's estimates of each macro's power, added to its Liberty
+macro_mw.fakeregfile_64x64 = 2.5
+macro_mw.fakeregfile_32x46 = 1.5

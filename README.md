@@ -21,28 +21,35 @@ lanes and compare tree fill the east.
 
 ## Status
 
-The block is **not signed off**. The trial netlist is placed and meets the
-placement target. The first pass through the clock tree and routing has run,
-and the open items are listed in `signoff/pending`.
+The block is **not signed off**. The first full sign-off run on the routed
+block (run 005, configuration and constraints of commit e71ffd0) passed 25
+checks, among them setup and hold in every mode at SS, TT and FF, LVS,
+equivalence, gate simulation, coverage and mutants. It failed DRC in the
+power grid's stacked vias, the clock slew limit on one leaf net and the
+port-buffer rule on the scan inputs. These misses and their causes are in
+`signoff/pending` and `runs/005_first_signoff.rst`. The RTL is frozen at
+commit e71ffd0, where 52% utilization gives a 177.12 x 112.32 um die.
 
 The targets of the specification against the measured results are given in
-the following table. Figures come from commit f2488f1 unless the table says
-otherwise, and each names its run.
+the following table. Each figure names its run in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, L x cycles per block | at most 1,024 | 4 x 256 = 1,024 | bench `workload` |
-| Lanes | 4 to 8 | 4 | bench `workload` |
-| BIST, start to done | under 2,000 cycles | 647 | bench `bist_*` |
-| Cells, buffers and ties aside | nearest 50,000 of L=4/8 | 46,876 (L=8: 65,622) | runs/001 |
-| Utilization at floorplan | 52% | 51.3% | runs/002 |
-| Outline | 1.6:1 | 177.12 x 112.32 um die, core 172.8 x 108.0 | runs/002 |
-| Placed setup WNS at SS, func and bist | within -50 ps | -7.6 ps | runs/002 |
-| SLVT share | at most 25% | 0.06% placed | runs/002 |
-| Scan chains | 16, at most 800 flops | 16, 55 to 500 | `make check-floorplan` |
-| Code latency | at most 8 cycles | 5 (RTL simulation) | spec section 10.1 |
-| Setup and hold after routing, every mode | no negative slack | not met yet | signoff/pending |
-| Static IR drop | at most 2.5% per rail | not measured yet | signoff/pending |
+| Throughput, L x cycles per block | at most 1,024 | 4 x 256 = 1,024 | bench `workload`, 005 |
+| Lanes | 4 to 8 | 4 | 001 |
+| BIST, start to done | under 2,000 cycles | 647 | bench `bist_*`, 005 |
+| Cells, buffers and ties aside | nearest 50,000 of L=4/8 | 46,862 (L=8: 65,622) | 001, 005 |
+| Utilization | 52% | 52.0% | 005 |
+| Outline | 1.6:1 | 177.12 x 112.32 um die, core 172.8 x 108.0 | 002 |
+| Placed setup WNS at SS | within -50 ps | -7.6 ps | 002 |
+| Setup slack, all modes and corners | at least 0 | +5.6 ps (func, SS) | 005 |
+| Hold slack, all modes and corners | at least 0 | +0.3 ps (shift, FF) | 005 |
+| Static IR drop per rail | at most 2.5% | see run 005 section 3 | 005 |
+| SLVT share | at most 25% | 0.33% | 005 |
+| Scan chains | 16, at most 800 flops | 16, 55 to 500, shift simulation 16 of 16 | `make scan-sim`, 005 |
+| DRC | no marker beyond a stock block's | 92 markers in 2 rules | 005, pending |
+| Clock pin slew at TT | at most 60 ps | 101.8 ps on 20 pins | 005, pending |
+| Code latency | at most 8 cycles | 5, not yet a committed check | pending |
 
 ## Testing
 
@@ -53,10 +60,11 @@ The test command is
 which runs `make ci`: the reference model's self-check, the sign-off tool on
 the RTL (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through
 placement, the early sign-off run on the placed database, and the floorplan
-and scan check with its failing case. It takes about 35 minutes on 8 threads.
+and scan check with its failing case. It took 13 minutes on 8 threads on a clean clone.
 
-`make signoff` rebuilds the block to GDS and runs every sign-off check. It
-takes hours and runs outside CI.
+`make signoff` rebuilds the block to GDS and views, runs every sign-off
+check and the project's floorplan, scan shift and four-state reset checks. It
+takes about two hours on 8 threads and runs outside CI.
 
 ## Tools
 
