@@ -89,8 +89,20 @@ in commit b3e7b8c.
 3 Power with the macro estimates
 ================================
 
-This section is filled from the power and IR run with the specification's
-macro estimates.
+``signoff run ... --only power,ir --record`` ran on the same database with
+2.5 mW added to each 64x64 macro and 1.5 mW to each 32x46 macro. Power rose
+from 21.1 to 48.1 mW, and the static drop failed on both rails:
+
+::
+
+    fail drop/VDD: 2.801 % (at most 2.5), 19.6 mV at u_cand_banks.g_bank[3].u_sram.u_macro (48.4, 92.784)
+    fail drop/VSS: 3.206 % (at most 2.5), 22.4 mV at u_cand_banks.g_bank[3].u_sram.u_macro (48.4, 92.016)
+
+The worst point is a candidate bank in the north of the middle column, whose
+current reaches M8 through the macro grid's sparse M5 straps. A closer M5
+pitch over the macros and more vias up to M8 are the planned fix, together
+with the via-stack change for the DRC markers. Both misses are in
+``signoff/pending``.
 
 4 Not run
 =========

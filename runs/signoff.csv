@@ -11,7 +11,7 @@ thebe_tce,hold_slack_ns,0.000343
 thebe_tce,lane_cycles_per_block,1024
 thebe_tce,max_delays_ns,5
 thebe_tce,period_ns,1
-thebe_tce,power_mw,21.1205
+thebe_tce,power_mw,48.1205
 thebe_tce,setup_slack_ns,0.005649
 thebe_tce,synth_cells,51733
 thebe_tce,timed_endpoints,48670

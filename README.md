@@ -26,7 +26,8 @@ block (run 005, configuration and constraints of commit e71ffd0) passed 25
 checks, among them setup and hold in every mode at SS, TT and FF, LVS,
 equivalence, gate simulation, coverage and mutants. It failed DRC in the
 power grid's stacked vias, the clock slew limit on one leaf net and the
-port-buffer rule on the scan inputs. These misses and their causes are in
+port-buffer rule on the scan inputs. With the specification's macro power
+estimates added, the static IR drop also misses (3.2% on VSS). These misses and their causes are in
 `signoff/pending` and `runs/005_first_signoff.rst`. The RTL is frozen at
 commit e71ffd0, where 52% utilization gives a 177.12 x 112.32 um die.
 
@@ -44,7 +45,7 @@ the following table. Each figure names its run in `runs/`.
 | Placed setup WNS at SS | within -50 ps | -7.6 ps | 002 |
 | Setup slack, all modes and corners | at least 0 | +5.6 ps (func, SS) | 005 |
 | Hold slack, all modes and corners | at least 0 | +0.3 ps (shift, FF) | 005 |
-| Static IR drop per rail | at most 2.5% | see run 005 section 3 | 005 |
+| Static IR drop per rail | at most 2.5% | VDD 2.80%, VSS 3.21% with the macro estimates | 005, pending |
 | SLVT share | at most 25% | 0.33% | 005 |
 | Scan chains | 16, at most 800 flops | 16, 55 to 500, shift simulation 16 of 16 | `make scan-sim`, 005 |
 | DRC | no marker beyond a stock block's | 92 markers in 2 rules | 005, pending |
