@@ -97,3 +97,8 @@ max = 8
 [[goal]]
 figure = "bench_bist_cycles"
 max = 1999
+
+# Outline at RTL freeze: 52% utilization at 1.6:1 gives a 177.12 x 112.32 um die
+[[goal]]
+figure = "die_area_um2"
+max = 19900
