@@ -102,15 +102,17 @@ module tce_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid_q <= 1'b0;
-      input_tile_q  <= '0;
-      input_tag_q   <= '0;
     end else begin
       input_valid_q <= accept;
-      if (accept) begin
-        input_tile_q <= tile_data;
-        input_tag_q  <= tile_tag;
-      end
     end
+  end
+
+  // The tile and tag registers load on every cycle and have no reset, so
+  // tile_valid drives one flop rather than the enables of 408. They are read
+  // only in the cycle after an accepted transfer, qualified by input_valid_q.
+  always_ff @(posedge clk) begin
+    input_tile_q <= tile_data;
+    input_tag_q  <= tile_tag;
   end
 
   assign write = input_valid_q && !flush;
