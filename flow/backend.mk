@@ -26,12 +26,11 @@ finish: $(OUT)/6_final.odb
 # Stream out
 # ============================================================================
 
-gds: $(OUT)/6_final.gds $(OUT)/layout.png
+gds: $(OUT)/6_final.gds
 
 $(OUT)/6_final.gds.sig: $(OUT)/6_final.odb FORCE
 	$(call sign,$(OUT)/6_final.def flow/gds.py,flow=$(FLOW_HOME))
 
-# KLayout writes the picture in the same run as the stream
 $(OUT)/6_final.gds: $(OUT)/6_final.gds.sig
 	$(KLAYOUT) -zz -r flow/gds.py \
 	  -rd platform_dir=$(PLATFORM_DIR) \
@@ -39,8 +38,6 @@ $(OUT)/6_final.gds: $(OUT)/6_final.gds.sig
 	  -rd design=$(DESIGN) \
 	  > $(OUT)/6_final.gds.log 2>&1 || { tail -20 $(OUT)/6_final.gds.log; exit 1; }
 	@tail -4 $(OUT)/6_final.gds.log
-
-$(OUT)/layout.png: $(OUT)/6_final.gds
 
 # ============================================================================
 # Hand-off views

@@ -1,6 +1,6 @@
 # ============================================================================
 # gds.py
-# Stream out with the kit's cells, keep-out check, picture
+# Stream out with the kit's cells and keep-out check
 # ============================================================================
 
 import os
@@ -16,7 +16,6 @@ design = globals()["design"]
 
 def_file = os.path.join(result_dir, "6_final.def")
 gds_file = os.path.join(result_dir, "6_final.gds")
-png_file = os.path.join(result_dir, "layout.png")
 
 vts = ["R", "L", "SL"]
 macros = ["fakeregfile_64x64", "fakeregfile_32x46"]
@@ -154,58 +153,6 @@ print(f"[INFO] keep-out shapes on M1 to M4: {inside}")
 if inside:
     print("[ERROR] metal or cuts below M5 in the keep-out")
     errors += 1
-
-# ============================================================================
-# Picture
-# ============================================================================
-
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("ghost-cells-visible", "false")
-picture = view.cellview(view.load_layout(gds_file, True)).layout()
-picture_top = picture.cell(design)
-
-# Rows, macro outlines and the keep-out go on layers 1000 to 1002 of the
-# picture only. The register files are empty cells, so the view has no
-# outline of its own for them.
-row_height = 0.27
-rows = picture_top.shapes(picture.layer(1000, 0))
-for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", def_text, re.M):
-    rows.insert(pya.DBox(0, 0, int(count) * int(step) / units, row_height).moved(int(x) / units, int(y) / units))
-outlines = picture_top.shapes(picture.layer(1001, 0))
-for master, trans in placements.values():
-    if black_boxes.match(master):
-        outlines.insert(trans * sizes[master])
-picture_top.shapes(picture.layer(1002, 0)).insert(keepout.to_dtype(merged.dbu))
-
-# Later entries are drawn over earlier ones
-styles = [
-    # source    fill      frame     pattern  width
-    ("235/0",   0xffffff, 0x404040, 1,       1),    # die
-    ("1000/0",  0xe4e4e4, 0xe4e4e4, 0,       0),    # rows
-    ("80/0",    0xf8e0c4, 0xf8e0c4, 0,       0),    # M8
-    ("90/0",    0xe3d7f1, 0xe3d7f1, 0,       0),    # M9
-    ("1001/0",  0xbcd2ee, 0x1f4e9a, 0,       2),    # macros
-    ("1002/0",  0xd62728, 0xd62728, 5,       2),    # keep-out
-]
-view.clear_layers()
-for source, fill, frame, pattern, width in styles:
-    properties = pya.LayerProperties()
-    properties.source = source
-    properties.fill_color = fill
-    properties.frame_color = frame
-    properties.dither_pattern = pattern
-    properties.width = width
-    view.insert_layer(view.end_layers(), properties)
-
-view.max_hier()
-picture_width = 800
-extent = picture_top.dbbox().enlarged(1.0)
-view.zoom_box(extent)
-view.save_image(png_file, picture_width, int(round(picture_width * extent.height() / extent.width())))
-print(f"[INFO] wrote {png_file}")
 
 if errors:
     print(f"[ERROR] {errors} errors")
