@@ -53,10 +53,7 @@ xreset-sim-fails:
 	@rm -rf $(XRESET_CASE)/rtl
 	@mkdir -p $(XRESET_CASE)/rtl
 	@cp $(RTL_FILES) $(XRESET_CASE)/rtl/
-	sed -i "0,/code_valid *<= 1'b0;/{//d}" $(XRESET_CASE)/rtl/tce_packer.sv
-	@if cmp -s rtl/tce_packer.sv $(XRESET_CASE)/rtl/tce_packer.sv; then \
-	  echo "the reset of code_valid was not found"; exit 1; \
-	fi
+	patch -p1 --batch -d $(XRESET_CASE) < tests/faults/packer_code_valid_reset.patch
 	@if CELL_MODELS=$(CELL_MODELS) scripts/xreset_sim.sh $(XRESET_CASE) $(addprefix $(XRESET_CASE)/rtl/,$(notdir $(RTL_FILES))) \
 	    > $(XRESET_CASE)/xreset_sim.log 2>&1; then \
 	  echo "four-state reset passed a missing reset"; exit 1; \
@@ -83,13 +80,7 @@ code-latency-fails:
 	@rm -rf $(LATENCY_CASE)/rtl
 	@mkdir -p $(LATENCY_CASE)/rtl
 	@cp $(RTL_FILES) $(LATENCY_CASE)/rtl/
-	sed -i -e "s/^\( *\)logic load_pending;/&\n\1logic [3:0] load_delay;/" \
-	  -e "s/^\( *\)load_pending\( *\)<= 1'b0;/&\n\1load_delay\2<= '0;/" \
-	  -e "s/^\( *\)load_pending\( *\)<= sel_valid;/\1load_delay\2<= {load_delay[2:0], sel_valid};\n\1load_pending\2<= load_delay[3];/" \
-	  $(LATENCY_CASE)/rtl/tce_packer.sv
-	@if [ "$$(grep -c load_delay $(LATENCY_CASE)/rtl/tce_packer.sv)" != 4 ]; then \
-	  echo "the load strobe of the output register was not found"; exit 1; \
-	fi
+	patch -p1 --batch -d $(LATENCY_CASE) < tests/faults/packer_late_load.patch
 	@if LATENCY_LIMIT=$(LATENCY_LIMIT) CELL_MODELS=$(CELL_MODELS) \
 	    scripts/code_latency.sh $(LATENCY_CASE) $(addprefix $(LATENCY_CASE)/rtl/,$(notdir $(RTL_FILES))) \
 	    > $(LATENCY_CASE)/code_latency.log 2>&1; then \

@@ -7,7 +7,11 @@
 # away from its channel and its orientation is neither R0 nor MY.
 source flow/settings.tcl
 
-read_db $result_dir/4_place.odb
+# A planted fault names the final database as both input and output
+set case_odb [expr {[info exists ::env(CASE_ODB)] ? $::env(CASE_ODB) : "$result_dir/4_place.odb"}]
+set case_out [expr {[info exists ::env(CASE_OUT)] ? $::env(CASE_OUT) : "$result_dir/cases/rotated_macro.odb"}]
+
+read_db $case_odb
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
@@ -20,5 +24,5 @@ foreach inst [$block getInsts] {
   }
 }
 
-file mkdir $result_dir/cases
-write_db $result_dir/cases/rotated_macro.odb
+file mkdir [file dirname $case_out]
+write_db $case_out

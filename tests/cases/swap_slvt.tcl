@@ -8,7 +8,11 @@
 # footprint, so nothing else changes.
 source flow/settings.tcl
 
-read_db $result_dir/4_place.odb
+# A planted fault names the final database as both input and output
+set case_odb [expr {[info exists ::env(CASE_ODB)] ? $::env(CASE_ODB) : "$result_dir/4_place.odb"}]
+set case_out [expr {[info exists ::env(CASE_OUT)] ? $::env(CASE_OUT) : "$result_dir/cases/slvt_cells.odb"}]
+
+read_db $case_odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -27,5 +31,5 @@ foreach inst [$block getInsts] {
 }
 puts "Swapped $swapped cells to SLVT"
 
-file mkdir $result_dir/cases
-write_db $result_dir/cases/slvt_cells.odb
+file mkdir [file dirname $case_out]
+write_db $case_out

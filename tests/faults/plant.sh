@@ -1,0 +1,28 @@
+#!/bin/bash
+# ============================================================================
+# plant.sh
+# Plants a failing test case in the final outputs
+# ============================================================================
+
+# Only for a throw-away copy of the project: the case overwrites the final
+# database or netlist in place, so that the checks run on their usual inputs.
+
+set -eo pipefail
+
+export RESULT_DIR=build/thebe_tce
+export KIT_DIR=build/kit
+export THREADS=4
+
+case $1 in
+  rotate_macro | swap_slvt)
+    CASE_ODB=$RESULT_DIR/6_final.odb CASE_OUT=$RESULT_DIR/6_final.odb \
+      openroad -no_init -no_splash -exit -threads $THREADS tests/cases/$1.tcl
+    ;;
+  cut_scan_chain)
+    python3 tests/cases/cut_scan_chain.py $RESULT_DIR/6_final.v $RESULT_DIR/4_place.scan 7 $RESULT_DIR/6_final.v
+    ;;
+  *)
+    echo "plant: unknown case '$1'" >&2
+    exit 1
+    ;;
+esac
