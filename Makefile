@@ -47,9 +47,10 @@ export TMPDIR     := /tmp
 
 SETTINGS     := flow/settings.tcl
 SDC_FILES    := $(wildcard constraints/*.sdc)
+PIN_ORDER    := constraints/thebe_tce.pins
 RUN_OPENROAD  = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fails clean clean-variant FORCE
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fails pin-order-fails clean clean-variant FORCE
 
 all: place
 
@@ -112,7 +113,7 @@ $(OUT)/$(1).odb: $(OUT)/$(1).sig
 	@cat $(OUT)/$(1).summary
 endef
 
-$(eval $(call stage,2_floorplan,floorplan,1_synth.v,flow/scan_swap.tcl $(SDC_FILES) $(OUT)/1_synth.flops $(OUT)/1_synth.sync))
+$(eval $(call stage,2_floorplan,floorplan,1_synth.v,flow/scan_swap.tcl $(SDC_FILES) $(PIN_ORDER) $(OUT)/1_synth.flops $(OUT)/1_synth.sync))
 $(eval $(call stage,3_pdn,pdn,2_floorplan.odb,))
 $(eval $(call stage,4_place,place,3_pdn.odb,flow/scan_stitch.tcl $(SDC_FILES)))
 
@@ -176,6 +177,28 @@ check-floorplan-fails: $(OUT)/4_place.odb
 	@grep -q '^FAIL slvt_share ' $(OUT)/cases/check_slvt.log
 	@echo "check_floorplan failed on the SLVT share, as it must"
 
+# The floorplan must place every port from the pin order, and stop on a
+# port that the order leaves out or a row that names no port
+PIN_CASES    := $(OUT)/cases/pin_order
+
+pin-order-fails: $(OUT)/2_floorplan.odb
+	@mkdir -p $(PIN_CASES)
+	PIN_ODB=$< PIN_ORDER=$(PIN_ORDER) $(RUN_OPENROAD) tests/cases/pin_order_case.tcl > $(PIN_CASES)/good.log 2>&1 \
+	  || { tail -5 $(PIN_CASES)/good.log; exit 1; }
+	@grep '^PASS' $(PIN_CASES)/good.log
+	grep -v ' tile_tag\[7\]$$' $(PIN_ORDER) > $(PIN_CASES)/missing.pins
+	sed 's/ code_mode\[1\]$$/ code_mode[2]/' $(PIN_ORDER) > $(PIN_CASES)/unknown.pins
+	@for case in missing unknown; do \
+	  if PIN_ODB=$< PIN_ORDER=$(PIN_CASES)/$$case.pins $(RUN_OPENROAD) tests/cases/pin_order_case.tcl \
+	      > $(PIN_CASES)/$$case.log 2>&1; then \
+	    echo "the pin order passed the $$case case"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(PIN_CASES)/$$case.log; \
+	done
+	@grep -q '^FAIL pin order: 1 ports not listed, tile_tag\[7\]' $(PIN_CASES)/missing.log
+	@grep -q '^FAIL pin order: code_mode\[2\] matches no port' $(PIN_CASES)/unknown.log
+	@echo "the pin order failed on a missing port and an unknown name, as it must"
+
 # ============================================================================
 # Cleaning
 # ============================================================================
@@ -206,10 +229,13 @@ signoff: gds views
 	$(SIGNOFF) run signoff/thebe_tce.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) check-floorplan CHECK_ODB=$(OUT)/6_final.odb THREADS=$(THREADS)
 	$(MAKE) scan-sim xreset-sim code-latency THREADS=$(THREADS)
+	$(MAKE) -j2 macro-corners THREADS=$(THREADS)
 
 .PHONY: signoff
 
 -include flow/sim.mk
+-include flow/estimate.mk
+-include flow/pictures.mk
 
 # ============================================================================
 # Continuous integration
@@ -219,17 +245,19 @@ CI_OUT       := build/ci
 
 # Model self-check, bench, coverage and mutants on the RTL, the flow through
 # placement, the early sign-off run on the placed database, the floorplan
-# check, the four-state reset simulation and the code latency, each with its
-# failing case. Each step stops the run on failure.
+# check, the pin order, the four-state reset simulation and the code latency,
+# each with its failing case, and the failing case of the macro corner
+# estimate. Each step stops the run on failure.
 ci:
 	@mkdir -p $(CI_OUT)
 	python3 model/test_model.py
 	$(SIGNOFF) run signoff/thebe_tce.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(THREADS)
 	$(MAKE) place THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/thebe_tce.toml --early $(OUT)/4_place.odb --out build/signoff/ci_early -j $(THREADS)
-	$(MAKE) check-floorplan check-floorplan-fails THREADS=$(THREADS)
+	$(MAKE) check-floorplan check-floorplan-fails pin-order-fails THREADS=$(THREADS)
 	$(MAKE) xreset-sim xreset-sim-fails
 	$(MAKE) code-latency code-latency-fails
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) macro-corners-fails THREADS=$(THREADS)
+	@echo "ci: 10 passed, 0 failed"
 
 .PHONY: ci

@@ -543,10 +543,13 @@ stitched by location.
 14.1 Size
 ---------
 
-The outline is a 1.6:1 rectangle, long side east-west, sized for 52%
-utilization (standard cells and macros over the core). The cell area comes
-from the synthesized netlist at the chosen L and includes room for hold
-buffers on the macro inputs. Section 14.5 gives the figures.
+The outline is a 1.6:1 rectangle, long side east-west, of 177.12 x 112.32 um
+(19,894 um2). It was sized at RTL freeze for 52% utilization (standard cells
+and macros over the core), with the cell area of the synthesized netlist and
+room for hold buffers on the macro inputs. The outline is now fixed, because
+the chip plans its neighbours and routing to it and to the pin order. The
+flow still derives the outline that 52% would give and reports it as
+``die_at_target``; section 14.5 gives the figures.
 
 14.2 Regions
 ------------
@@ -574,6 +577,12 @@ sits in the north-east corner for the GPU's thermal sensor and process
 monitor. It holds no rows, cells or pins and no metal on M1 to M4. Signals
 route on M2 to M7, with pins on M4 and M6 on the west and east edges and on
 M5 and M7 on the south edge. M8 and M9 carry power only.
+
+The pin order is a source file, ``constraints/thebe_tce.pins``. It gives each
+port's interface, edge, order along the edge, offset and layer, and was
+written once from the placement of run 006. The floorplan places every port
+from it and stops on a port that the file does not list or a row that names
+no port. The pin view written from the final layout must equal it.
 
 14.3 Power grid
 ---------------

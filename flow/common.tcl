@@ -91,35 +91,193 @@ proc keepout_core_area {} {
   return [expr {max($dx, 0.0) * max($dy, 0.0)}]
 }
 
-# Pins by edge: tile interface west, code interface east below the keep-out,
-# clocks and resets at the middle of the south edge, the rest south
-proc place_ports {} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set centre [expr {[microns [$die xMax]] / 2}]
-  set east_top [expr {[microns [$die yMax]] - $::keepout_size}]
+# ============================================================================
+# Pin order
+# ============================================================================
 
-  set_io_pin_constraint -pin_names [ports_named [dict get $::region_ports west]] -region left:*
-  set_io_pin_constraint -pin_names [ports_named [dict get $::region_ports east]] -region right:0-$east_top
-  set_io_pin_constraint -pin_names [ports_named $::pin_ports_south_clock] \
-    -region bottom:[expr {$centre - 5}]-[expr {$centre + 5}]
-  set_io_pin_constraint -pin_names [ports_named $::pin_ports_south] -region bottom:*
+# Interfaces in the order of the port table
+set pin_interfaces {clock tile code register bist test}
 
-  place_pins \
-    -hor_layers $::pin_layers_west_east \
-    -ver_layers $::pin_layers_south \
-    -exclude top:* \
-    -exclude right:$east_top-[microns [$die yMax]]
+proc port_interface {name} {
+  set base [regsub {\[.*} $name ""]
+  switch -glob -- $base {
+    core_clk - core_rst_n - reg_clk - reg_rst_n {return clock}
+    tile_*                                      {return tile}
+    code_*                                      {return code}
+    reg_*                                       {return register}
+    bist_*                                      {return bist}
+    test_mode - scan_*                          {return test}
+  }
+  error "port $name belongs to no interface"
 }
 
-proc ports_named {bases} {
-  set names {}
+proc signal_bterms {} {
+  set bterms {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regsub {\[.*} [$bterm getName] ""] in $bases} {
-      lappend names [$bterm getName]
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend bterms $bterm
     }
   }
-  return [lsort -dictionary $names]
+  return $bterms
+}
+
+# Each signal port's edge, offset of its centre along the edge from the die's
+# south-west corner, and layer, with its order along the edge
+proc pin_table {} {
+  set die [[ord::get_db_block] getDieArea]
+  set rows {}
+  foreach bterm [signal_bterms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+    if {[llength $boxes] != 1} {
+      error "port [$bterm getName] has [llength $boxes] pin shapes"
+    }
+    set box [lindex $boxes 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] == [$die xMin]} {
+      set edge west
+      set offset $y
+    } elseif {[$box xMax] == [$die xMax]} {
+      set edge east
+      set offset $y
+    } elseif {[$box yMin] == [$die yMin]} {
+      set edge south
+      set offset $x
+    } elseif {[$box yMax] == [$die yMax]} {
+      set edge north
+      set offset $x
+    } else {
+      error "port [$bterm getName] is not on the die edge"
+    }
+    lappend rows [list [$bterm getName] $edge $offset [[$box getTechLayer] getName]]
+  }
+
+  foreach edge {west east south north} {
+    set order 0
+    foreach row [lsort -integer -index 2 [lsearch -all -inline -index 1 $rows $edge]] {
+      lassign $row name edge offset layer
+      dict set table $name [list [port_interface $name] $edge [incr order] [microns $offset] $layer]
+    }
+  }
+  return $table
+}
+
+proc write_pin_order {path} {
+  set table [pin_table]
+  set file [open $path w]
+  puts $file "# ============================================================================"
+  puts $file "# thebe_tce.pins"
+  puts $file "# Pin order by interface: edge, order, offset, layer"
+  puts $file "# ============================================================================"
+  puts $file "# Generated once by scripts/pin_order.tcl from the placement of run 006 and"
+  puts $file "# kept as a source since then. The floorplan places every port from it, and"
+  puts $file "# make views writes the same table from the final database. Offsets are in"
+  puts $file "# microns from the die's south-west corner to the pin's centre, and orders"
+  puts $file "# count along each edge in the same direction."
+  puts $file ""
+  puts $file [format "%-10s %-6s %5s %10s  %-5s %s" interface edge order offset_um layer port]
+  foreach interface $::pin_interfaces {
+    set rows {}
+    dict for {name row} $table {
+      if {[lindex $row 0] eq $interface} {
+        lappend rows [list $name {*}$row]
+      }
+    }
+    foreach row [lsort -integer -index 3 [lsort -index 2 $rows]] {
+      lassign $row name interface edge order offset layer
+      puts $file [format "%-10s %-6s %5d %10.3f  %-5s %s" $interface $edge $order $offset $layer $name]
+    }
+  }
+  close $file
+}
+
+# Rows of a pin order file: interface, edge, order, offset, layer, port
+proc read_pin_order {path} {
+  set file [open $path r]
+  set rows {}
+  set header 1
+  foreach line [split [read $file] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {$header} {
+      set header 0
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "$path: cannot read line '$line'"
+    }
+    lappend rows $line
+  }
+  close $file
+  return $rows
+}
+
+# Every signal port from the pin order, on its edge at its offset, with the
+# layer's pin shape. Fails on a port that the file does not list, on a row
+# that names no port, and on any pin that does not land where listed.
+proc place_ports_from {path} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set ports [dict create]
+  foreach bterm [signal_bterms] {
+    dict set ports [$bterm getName] $bterm
+  }
+  set listed [dict create]
+  foreach row [read_pin_order $path] {
+    lassign $row interface edge order offset layer name
+    if {![dict exists $ports $name]} {
+      error "pin order: $name matches no port"
+    }
+    if {[dict exists $listed $name]} {
+      error "pin order: $name is listed twice"
+    }
+    if {$interface ne [port_interface $name]} {
+      error "pin order: $name is listed under $interface"
+    }
+    dict set listed $name $row
+  }
+  set unlisted {}
+  foreach name [dict keys $ports] {
+    if {![dict exists $listed $name]} {
+      lappend unlisted $name
+    }
+  }
+  if {[llength $unlisted]} {
+    error "pin order: [llength $unlisted] ports not listed, [join [lrange [lsort -dictionary $unlisted] 0 5] {, }]"
+  }
+
+  dict for {name row} $listed {
+    lassign $row interface edge order offset layer
+    lassign [dict get $::pin_shapes $layer] depth width
+    switch $edge {
+      west    {set location [list [expr {[microns [$die xMin]] + $depth / 2}] $offset]}
+      east    {set location [list [expr {[microns [$die xMax]] - $depth / 2}] $offset]}
+      south   {set location [list $offset [expr {[microns [$die yMin]] + $depth / 2}]]}
+      default {error "pin order: $name is on the $edge edge"}
+    }
+    set size [expr {$edge eq "south" ? [list $width $depth] : [list $depth $width]}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary -placed_status
+  }
+
+  set table [pin_table]
+  set moved {}
+  dict for {name row} $listed {
+    lassign $row interface edge order offset layer
+    set listed_row [list $interface $edge $order [format %.3f $offset] $layer]
+    lassign [dict get $table $name] interface edge order offset layer
+    set placed_row [list $interface $edge $order [format %.3f $offset] $layer]
+    if {$placed_row ne $listed_row} {
+      lappend moved "$name $placed_row"
+    }
+  }
+  if {[llength $moved]} {
+    error "pin order: [llength $moved] pins not where listed, [lrange $moved 0 3]"
+  }
 }
 
 # Summary lines, one figure a line, for the run records

@@ -164,59 +164,56 @@ set need_east   [expr {[dict get $area east] / $utilization + $keepout_core}]
 set need_south  [expr {[dict get $area south] / $utilization}]
 set need_upper  [expr {$need_west + $need_middle + $need_east}]
 
+# The outline that the target utilization gives at 1.6:1 is reported only.
+# The die stays at its size at RTL freeze, since the pin order depends on it.
+set core_area         [expr {$need_upper + $need_south}]
+set arithmetic_height [expr {[snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height] + 2 * $core_margin}]
+set arithmetic_width  [expr {[snap [expr {$aspect_ratio * ($arithmetic_height - 2 * $core_margin)}] $site_width] + 2 * $core_margin}]
+lassign $die_size die_width die_height
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+
 # A region whose macro block is wider than its share takes the block's
-# width, and the others share the rest by their areas, so the whole stays at
-# the target. The outline grows at 1.6:1 only when that would leave the east
-# region too dense to place.
+# width, and the others share the rest by their areas
 set need [dict create west $need_west middle $need_middle east $need_east]
 set block_width [dict create west $block_width_west middle $block_width_mid east 0.0]
-set scale 1.0
-while {1} {
-  set core_area    [expr {$scale * ($need_upper + $need_south)}]
-  set core_height  [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-  set core_width   [snap [expr {$aspect_ratio * $core_height}] $site_width]
-  set south_height [snap [expr {$need_south / $core_width}] $row_height]
-  set upper_height [expr {$core_height - $south_height}]
+set south_height [snap [expr {$need_south / $core_width}] $row_height]
+set upper_height [expr {$core_height - $south_height}]
 
-  set width [dict create]
-  set free_width $core_width
-  set free_need $need_upper
-  set settled 0
-  while {!$settled} {
-    set settled 1
-    foreach region {west middle east} {
-      if {[dict exists $width $region]} {
-        continue
-      }
-      set share [expr {$free_width * [dict get $need $region] / $free_need}]
-      if {$share < [dict get $block_width $region]} {
-        dict set width $region [dict get $block_width $region]
-        set free_width [expr {$free_width - [dict get $block_width $region]}]
-        set free_need [expr {$free_need - [dict get $need $region]}]
-        set settled 0
-      }
-    }
-  }
+set width [dict create]
+set free_width $core_width
+set free_need $need_upper
+set settled 0
+while {!$settled} {
+  set settled 1
   foreach region {west middle east} {
-    if {![dict exists $width $region]} {
-      dict set width $region [expr {$free_width * [dict get $need $region] / $free_need}]
+    if {[dict exists $width $region]} {
+      continue
+    }
+    set share [expr {$free_width * [dict get $need $region] / $free_need}]
+    if {$share < [dict get $block_width $region]} {
+      dict set width $region [dict get $block_width $region]
+      set free_width [expr {$free_width - [dict get $block_width $region]}]
+      set free_need [expr {$free_need - [dict get $need $region]}]
+      set settled 0
     }
   }
-  set west_width   [dict get $width west]
-  set middle_width [dict get $width middle]
-  set east_width   [dict get $width east]
-
-  # The region left to the logic alone must stay placeable
-  set east_utilization [expr {[dict get $area east] / ($east_width * $upper_height - $keepout_core)}]
-  if {$east_utilization <= $east_utilization_max && \
-      $upper_height >= max($block_height_west, $block_height_mid)} {
-    break
-  }
-  set scale [expr {$scale * 1.01}]
 }
+foreach region {west middle east} {
+  if {![dict exists $width $region]} {
+    dict set width $region [expr {$free_width * [dict get $need $region] / $free_need}]
+  }
+}
+set west_width   [dict get $width west]
+set middle_width [dict get $width middle]
+set east_width   [dict get $width east]
 
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# The region left to the logic alone must stay placeable
+set east_utilization [expr {[dict get $area east] / ($east_width * $upper_height - $keepout_core)}]
+if {$east_utilization > $east_utilization_max || \
+    $upper_height < max($block_height_west, $block_height_mid)} {
+  error "the die of [join $die_size { x }] um is too small for the regions"
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -340,7 +337,7 @@ tapcell \
 # Pins
 # ============================================================================
 
-place_ports
+place_ports_from $pin_order
 
 # ============================================================================
 # Scan swap
@@ -357,7 +354,7 @@ write_db $result_dir/2_floorplan.odb
 set lines [list \
   die_um          [format "%.3f x %.3f" $die_width $die_height] \
   core_um         [format "%.3f x %.3f" $core_width $core_height] \
-  outline_scale   [format %.3f $scale]]
+  die_at_target   [format "%.3f x %.3f" $arithmetic_width $arithmetic_height]]
 foreach region {west middle east south} {
   lappend lines area_${region}_um2 [format %.1f [dict get $area $region]]
 }

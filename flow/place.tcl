@@ -8,15 +8,7 @@ source flow/common.tcl
 open_stage 3_pdn
 set block [ord::get_db_block]
 set_dont_use $place_dont_use
-
-# ============================================================================
-# Pins
-# ============================================================================
-
-# A quick placement without the pins lets the pins follow their logic
 remove_buffers
-global_placement -skip_io -density $place_density
-place_ports
 
 # One tie cell for each constant pin, placed beside it
 foreach tie [list $tie_high $tie_low] {

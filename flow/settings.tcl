@@ -89,6 +89,7 @@ set sync_modules  {tce_sync tce_reset_sync}
 # ============================================================================
 
 set utilization           0.52
+set die_size              {177.12 112.32}
 set utilization_tolerance 0.02
 set east_utilization_max  0.60
 set aspect_ratio          1.6
@@ -108,12 +109,17 @@ set keepout_size          17.0
 set keepout_layers        {M1 M2 M3 M4}
 set keepout_clearance     0.108
 
-# Pins by edge
+# Pins, placed from the committed pin order. Each layer's pin shape is its
+# depth into the die and its width along the edge.
+set pin_order             constraints/thebe_tce.pins
 set pin_layers_west_east  {M4 M6}
 set pin_layers_south      {M5 M7}
-set pin_ports_south_clock {core_clk core_rst_n reg_clk reg_rst_n}
-set pin_ports_south       {reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata
-                           bist_start bist_done bist_fail test_mode scan_en scan_in scan_out}
+set pin_shapes {
+  M4 {0.084 0.024}
+  M5 {0.084 0.024}
+  M6 {0.069 0.032}
+  M7 {0.069 0.032}
+}
 
 # Regions, west to east above the south strip, by the modules whose flops
 # and logic cones they hold

@@ -20,32 +20,7 @@ if {$corner eq "none"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   write_verilog -remove_cells [list FILLER* TAPCELL*] $views_dir/$design.v
 
-  # Each port's edge, offset along it from the south-west corner, and layer
-  set die [$block getDieArea]
-  set lines {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set distances [dict create \
-          west  [expr {$x - [microns [$die xMin]]}] \
-          east  [expr {[microns [$die xMax]] - $x}] \
-          south [expr {$y - [microns [$die yMin]]}] \
-          north [expr {[microns [$die yMax]] - $y}]]
-        set edge [lindex [lsort -stride 2 -index 1 -real $distances] 0]
-        set offset [expr {$edge in {west east} ? $y : $x}]
-        lappend lines [list $edge $offset [$bterm getName] [[$box getTechLayer] getName]]
-      }
-    }
-  }
-  set file [open $views_dir/$design.pins w]
-  puts $file [format "%-6s %10s  %-4s %s" edge offset_um layer port]
-  foreach line [lsort -index 0 [lsort -index 1 -real $lines]] {
-    lassign $line edge offset name layer
-    puts $file [format "%-6s %10.3f  %-4s %s" $edge $offset $layer $name]
-  }
-  close $file
+  write_pin_order $views_dir/$design.pins
   exit
 }
 

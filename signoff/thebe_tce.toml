@@ -104,6 +104,15 @@ stage  = "layout"
 reason = "scan flops are swapped after floorplanning and stitched by location after placement"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The pin order is a source: the pins of the final layout must equal it
+[[rebuilt]]
+committed = "constraints/thebe_tce.pins"
+built     = "build/views/thebe_tce.pins"
+
+# ============================================================================
 # Power
 # ============================================================================
 
@@ -114,3 +123,52 @@ mode     = "func"
 # The specification's estimates of each macro's power, added to its Liberty
 macro_mw.fakeregfile_64x64 = 2.5
 macro_mw.fakeregfile_32x46 = 1.5
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# The project's checks must each fail on their case from tests/cases, planted
+# in the final outputs of the copy. They are called directly rather than
+# through make, which would rerun synthesis and layout in the copy once a
+# patch changes a signed input.
+
+[[fault]]
+name    = "rotated_macro"
+build   = "tests/faults/plant.sh rotate_macro"
+command = "RESULT_DIR=$out KIT_DIR=build/kit THREADS=4 CHECK_ODB=$out/6_final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl"
+says    = "FAIL macros"
+needs   = ["$out/6_final.odb", "$out/2_floorplan.odb"]
+
+[[fault]]
+name    = "slvt_share"
+build   = "tests/faults/plant.sh swap_slvt"
+command = "RESULT_DIR=$out KIT_DIR=build/kit THREADS=4 CHECK_ODB=$out/6_final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl"
+says    = "FAIL slvt_share"
+needs   = ["$out/6_final.odb", "$out/2_floorplan.odb"]
+
+[[fault]]
+name    = "cut_scan_chain"
+build   = "tests/faults/plant.sh cut_scan_chain"
+command = "scripts/scan_shift.sh $out/6_final.v $out/4_place.scan $out/sim/scan"
+says    = "FAIL chain  7"
+needs   = ["$out/6_final.v"]
+
+[[fault]]
+name    = "code_valid_reset"
+patch   = "tests/faults/packer_code_valid_reset.patch"
+command = '''scripts/xreset_sim.sh $out/sim/xreset $(python3 -c 'import json; print(*json.load(open("design.json"))["files"])')'''
+says    = "FAIL code_valid"
+
+[[fault]]
+name    = "late_code_load"
+patch   = "tests/faults/packer_late_load.patch"
+command = '''LATENCY_LIMIT=8 scripts/code_latency.sh $out/sim/latency $(python3 -c 'import json; print(*json.load(open("design.json"))["files"])')'''
+says    = "FAIL code latency max 9 over limit 8 cycles"
+
+# The pin view of the final layout must differ from a pin order in which one
+# pin has moved
+[[fault]]
+name    = "pin_order_moved"
+patch   = "tests/faults/pin_order_moved.patch"
+fails   = "rebuilt"
