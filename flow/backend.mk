@@ -68,3 +68,22 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pins &: $(VIEWS)/
 $(VIEWS)/$(DESIGN).gds: $(OUT)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# ============================================================================
+# Worst paths
+# ============================================================================
+
+# Path reports of the final database with sign-off's parasitics, one mode
+# and corner a session. Needs a finished sign-off run.
+PATHS_DIR    := $(OUT)/paths
+PATHS_SPEFS  := build/signoff/$(DESIGN)/parasitics
+
+.PHONY: worst-paths
+
+worst-paths: $(OUT)/6_final.odb
+	@for mode in func bist; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner PATHS_ODB=$< PATHS_SPEF=$(PATHS_SPEFS)/$$corner.spef PATHS_OUT=$(PATHS_DIR) \
+	    $(RUN_OPENROAD) scripts/worst_paths.tcl > $(PATHS_DIR).$$mode.$$corner.log 2>&1 \
+	    || { tail -5 $(PATHS_DIR).$$mode.$$corner.log; exit 1; }; \
+	done; done
+	@head -n 20 $(PATHS_DIR)/func_SS.summary $(PATHS_DIR)/func_FF.summary
