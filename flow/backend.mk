@@ -87,3 +87,18 @@ worst-paths: $(OUT)/6_final.odb
 	    || { tail -5 $(PATHS_DIR).$$mode.$$corner.log; exit 1; }; \
 	done; done
 	@head -n 20 $(PATHS_DIR)/func_SS.summary $(PATHS_DIR)/func_FF.summary
+	@{ echo "# Excerpt of the reports of make worst-paths ($(PATHS_DIR)): the core_clk group's"; \
+	   echo "# worst three paths in func and each interface's worst path, without blank and ruled"; \
+	   echo "# lines. The bist reports are left out when they equal func's."; \
+	   worst="func_SS.worst func_FF.worst"; \
+	   cmp -s $(PATHS_DIR)/func_SS.worst $(PATHS_DIR)/bist_SS.worst || worst="$$worst bist_SS.worst"; \
+	   cmp -s $(PATHS_DIR)/func_FF.worst $(PATHS_DIR)/bist_FF.worst || worst="$$worst bist_FF.worst"; \
+	   for file in $$worst \
+	               func_SS.west_in func_SS.west_out func_SS.east_in func_SS.east_out func_SS.south_in func_SS.south_out \
+	               func_FF.west_in func_FF.west_out func_FF.east_in func_FF.east_out func_FF.south_in func_FF.south_out; do \
+	     echo; echo "## $$file"; \
+	     awk '/^Startpoint/ {keep = 0; block = ""} {block = block $$0 "\n"} /^Path Group: core_clk/ {keep = 1} \
+	          /slack \(/ {if (keep || FILENAME !~ /worst$$/) printf "%s", block; block = ""}' $(PATHS_DIR)/$$file \
+	       | grep -v -E '^$$|^Fanout|^-+$$|^Path (Group|Type)'; \
+	   done; } > $(PATHS_DIR)/excerpt.txt
+	@echo "$(PATHS_DIR)/excerpt.txt"

@@ -30,6 +30,12 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 006   1fde541   tree        +0.1       0.0       +5.2      -         -      7,293     006_signoff_pass
 006   1fde541   route       +0.3       0.0       +10.1     0         0      7,302     006_signoff_pass
 006   1fde541   sign-off    +9.0       0.0       +3.9      0         0      7,218     006_signoff_pass
+007a  -         floorplan   -          -         -         -         -      -         007_closure (pin check)
+007b  -         placement   -          -         -         -         -      -         007_closure (stopped)
+007   c6d9a26   placement   -10.4      -71.7     -         -         -      7,074     007_closure
+007   c6d9a26   tree        +0.2       0.0       +7.4      -         -      7,238     007_closure
+007   c6d9a26   route       -2.9       -2.9      +10.0     0         0      7,240     007_closure
+007   c6d9a26   sign-off    +9.7       0.0       +7.1      0         0      7,156     007_closure
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
 
 2 RTL freeze
@@ -39,3 +45,8 @@ The RTL was frozen at commit e71ffd0, after the first full sign-off run on the
 routed block (run 005). Later RTL changes need a reason from a report, a
 review or a failing test. At freeze, 52% utilization gives a die of
 177.12 x 112.32 um (19,894 um2) with a core of 172.8 x 108.0 um.
+
+One RTL change followed the freeze. Commit 762b262 loads the tile and tag
+registers on every cycle, for the reason in run 007's record, and the bench,
+gate-level runs, equivalence and mutants were run again on it. The outline
+has stayed at its size at freeze since then.
