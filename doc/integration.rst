@@ -25,18 +25,48 @@ netlist                ``build/views/thebe_tce.v``                  scan-inserte
 parasitics             ``build/views/thebe_tce_SS.spef`` and FF     routed database
 constraints            ``build/views/thebe_tce_func.sdc``,          each mode's SDC with its sourced
                        ``_bist.sdc`` and ``_shift.sdc``             files, written by OpenSTA
-pin order              ``build/views/thebe_tce.pins``               routed database, edge and offset
+pin order              ``build/views/thebe_tce.pins``               routed database, equal to the
+                                                                    committed pin order
 =====================  ===========================================  ==================================
+
+The outline is fixed at 177.12 x 112.32 um, and the pin order is a committed
+source, ``constraints/thebe_tce.pins``. It gives each port's interface, edge,
+order along the edge, offset from the die's south-west corner and layer. The
+floorplan places every port from it, and sign-off checks that the pin view
+of the final layout equals it, so the pins stay where they are when the
+netlist or the flow changes. A change of the pin order is a change of that
+file, made with the chip's floorplan.
 
 The timing views are written from an SDC without ``set_driving_cell``, each
 corner in a session of its own, so that the fast view keeps the fast
 clock-to-output.
 
-The block's worst hold slack is +3.9 ps at FF, on a write-data pin of
-input-buffer bank 5, in run 006. The macros have typical timing views only,
-so every path into or out of a macro is an estimate at SS and FF. Flat timing
-at the chip level can read hold inside a block a few ps worse than the block
-alone, so these paths must be checked in the chip's own flat timing run.
+The block's worst hold slack is +7.1 ps at FF in run 007, on a scan path
+from one flop's output to the next flop's scan input. Flat timing at the
+chip level can read hold inside a block a few ps worse than the block alone,
+so the chip's own flat timing run must check these paths.
+
+The macros have typical timing views only, and sign-off derates their delays
+by 10% at every corner. ``make macro-corners`` estimates the paths into and
+out of the macros with the macro arcs and checks scaled by the ratios of
+the kit's own flop instead (clock-to-output 1.50 at SS and 0.70 at FF, setup
+1.54 at SS, hold 0.75 at FF). The margins that it gives on run 007 are
+listed in the following table, with the sign-off constraints' figures.
+
+=====  ======================  ====================  ==================
+Mode   Macro paths             Sign-off SDC          Scaled estimate
+=====  ======================  ====================  ==================
+func   setup at SS, worst      +75.1 ps              +48.3 ps
+func   hold at FF, worst       +8.8 ps               +21.3 ps
+bist   setup at SS, worst      +248.8 ps             +222.0 ps
+bist   hold at FF, worst       +13.5 ps              +26.0 ps
+=====  ======================  ====================  ==================
+
+The typical-only views therefore hide about 27 ps of setup on the read
+requests into the candidate banks, where a macro setup time that scales
+like the kit's would take 77 ps rather than 50. On hold the typical views
+are the more pessimistic of the two. Both figures are estimates until the
+macros have views at SS and FF.
 
 2 Supplies
 ==========

@@ -155,7 +155,7 @@ T, axis k     n1 <= n0: A = upper, B = lower       pixel p is in the group
 
 In a T candidate color A is the single paint color, taken from the smaller
 group (the upper one when both hold eight pixels). The rank is
-|RA - RB| + |GA - GB| + |BA - BB| over the 4-bit components, from 0 to 45,
+``|RA - RB| + |GA - GB| + |BA - BB|`` over the 4-bit components, from 0 to 45,
 and is the same for both candidates of a split.
 
 A candidate bank entry is 46 bits wide, as the following table shows.
@@ -596,15 +596,15 @@ taller than the 640 nm that M6 allows. Over each macro, M5 straps at 2.16 um
 land on its M4 supply rails and join the core's M6 straps. ``VDD`` and
 ``VSS`` are pins on the M9 straps.
 
-=====  ==========  =========  ==========================
+=====  ==========  ==========  ==========================
 Layer  Width (um)  Pitch (um)  Direction
-=====  ==========  =========  ==========================
+=====  ==========  ==========  ==========================
 M5     0.12        5.4         vertical, 2.16 over macros
 M6     0.288       5.4         horizontal
 M7     0.544       10.8        vertical
 M8     1.6         21.6        horizontal
 M9     1.6         21.6        vertical
-=====  ==========  =========  ==========================
+=====  ==========  ==========  ==========================
 
 14.4 Clock tree
 ---------------

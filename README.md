@@ -13,46 +13,49 @@ candidate banks. Four search lanes (L=4) give one code every 256 cycles. The
 specification is [doc/spec.rst](doc/spec.rst) and the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout](doc/layout.png)
+![Routed layout, cells coloured by unit](doc/layout.png)
 
-The picture is written by `flow/gds.py` from the routed database. Input
-buffers are in the west column pair, candidate banks in the middle, and the
-lanes and compare tree fill the east.
+The picture of run 007 is drawn by `make pictures` from the routed database,
+with every standard cell coloured by its unit. Input buffers are in the west
+column pair, candidate banks in the middle, and the lanes and compare tree
+fill the east.
 
 ## Status
 
-The block is **signed off**. `make signoff` on commit 1fde541 rebuilt it to
-GDS and views and ended with `SIGNOFF PASS thebe_tce: 28 passed`, and the
-project's own checks of what the command does not measure (floorplan,
-SLVT share, scan shift, four-state reset, code latency) passed in the same
-run. A second `make signoff` on a fresh clone with an empty build folder
-rebuilt the block with equal figures and passed all 29 checks, the recorded
-figures included. The runs are recorded in `runs/006_signoff_pass.rst` and
-their figures in `runs/signoff.csv`. `signoff/pending` is empty. The RTL is frozen at commit
-e71ffd0, where 52% utilization gives a 177.12 x 112.32 um die.
+The block is **signed off**. Run 007 rebuilt it from synthesis with the
+pin order as a committed source, the outline fixed at its size at RTL
+freeze, and the input register change of commit 762b262, and `signoff run`
+ended with `SIGNOFF PASS thebe_tce: 30 passed`, its planted faults of the
+project's own checks and the pin view's comparison with the pin order
+included. The project's own checks (floorplan, SLVT share, scan shift,
+four-state reset, code latency) passed on the same database. The clean
+checkout run of the latest commit is recorded in
+`runs/007_closure.rst`, and the figures in `runs/signoff.csv`.
+`signoff/pending` is empty.
 
 The targets of the specification against the measured results are given in
 the following table. Each figure names its run in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, L x cycles per block | at most 1,024 | 4 x 256 = 1,024 | bench `workload`, 006 |
+| Throughput, L x cycles per block | at most 1,024 | 4 x 256 = 1,024 | bench `workload`, 007 |
 | Lanes | 4 to 8 | 4 | 001 |
-| BIST, start to done | under 2,000 cycles | 647 | bench `bist_*`, 006 |
-| Cells, buffers and ties aside | nearest 50,000 of L=4/8 | 46,862 (L=8: 65,622) | 001, 006 |
-| Utilization | 52% | 51.3% at the floorplan, 51.6% routed | 006 |
-| Outline | 1.6:1 | 177.12 x 112.32 um die, core 172.8 x 108.0 | 002 |
-| Placed setup WNS at SS | within -50 ps | -7.6 ps | 006 |
-| Setup slack, all modes and corners | at least 0 | +9.0 ps (func, SS) | 006 |
-| Hold slack, all modes and corners | at least 0 | +3.9 ps (func and shift, FF) | 006 |
-| Static IR drop per rail | at most 2.5% | VDD 0.85%, VSS 0.93%, with the macro estimates | 006 |
-| Power at the workload | about 60 mW | 48.2 mW | 006 |
-| SLVT share | at most 25% | 0.34% | 006 |
-| Scan chains | 16, at most 800 flops | 16, 55 to 500, shift simulation 16 of 16 | 006 |
-| DRC and router markers | none beyond a stock block's | 0 and 0 | 006 |
-| Clock pin slew at TT | at most 60 ps | 30.7 ps | 006 |
-| Clock skew | no limit given | 37.1 ps | 006 |
-| Code latency | at most 8 cycles | 5 | `make code-latency`, 006 |
+| BIST, start to done | under 2,000 cycles | 647 | bench `bist_*`, 007 |
+| Bench on the final netlist | every run passes | all 11 runs (`workload`, `bist_idle`, `bist_traffic`, `bist_stall`, `bist_corrupt`, `core_reset`, `reg_reset`, `both_resets`, `backpressure`, `ctrl`, `short`), each from four start states | gatesim, 007 |
+| Cells, buffers and ties aside | nearest 50,000 of L=4/8 | 46,078 (L=8: 65,622) | 001, 007 |
+| Utilization | 52% | 50.8% at the floorplan, 51.3% routed | 007 |
+| Outline | 1.6:1, die area at most 19,900 um2 | 177.12 x 112.32 um (19,894 um2), core 172.8 x 108.0 | 007 |
+| Placed setup WNS at SS | within -50 ps | -10.4 ps | 007 |
+| Setup slack, all modes and corners | at least 0 | +9.7 ps (func, SS) | 007 |
+| Hold slack, all modes and corners | at least 0 | +7.1 ps (FF) | 007 |
+| Static IR drop per rail | at most 2.5% | VDD 0.86%, VSS 0.93%, with the macro estimates | 007 |
+| Power at the workload | none given | 49.0 mW | 007 |
+| SLVT share | at most 25% | 0.18% | 007 |
+| Scan chains | 16, at most 800 flops | 16, 55 to 500, shift simulation 16 of 16 | 007 |
+| DRC and router markers | none beyond a stock block's | 0 and 0 | 007 |
+| Clock pin slew at TT | at most 60 ps | 31.0 ps | 007 |
+| Clock skew | no limit given | 35.0 ps | 007 |
+| Code latency | at most 8 cycles | 5 | `make code-latency`, 007 |
 
 ## Testing
 
@@ -63,14 +66,18 @@ The test command is
 which runs `make ci`: the reference model's self-check, the sign-off tool on
 the RTL (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through
 placement, the early sign-off run on the placed database, and the floorplan,
-four-state reset and code latency checks, each with its failing case.
+pin order, four-state reset and code latency checks, each with its failing
+case, and the failing case of the macro corner estimate.
 
 `make signoff` rebuilds the block to GDS and views, runs every sign-off
 check, then the project's floorplan check on the final database, scan shift,
-four-state reset and code latency. It took 62 minutes on 8 threads from a
-clean clone and runs outside CI. `make views` alone writes the hand-off views (GDS, LEF,
-Liberty and SPEF at SS and FF, netlist, SDC by mode, pin order) under
-`build/views`.
+four-state reset, code latency and the macro corner estimate. Sign-off's
+`faults` check plants the bad input of each own check in a copy of the
+project and sees it fail. `make signoff` runs outside CI. `make views` alone
+writes the hand-off views (GDS, LEF, Liberty and SPEF at SS and FF, netlist,
+SDC by mode, pin order) under `build/views`, `make worst-paths` the worst
+paths after a sign-off run, and `make pictures` the layout, congestion and
+clock tree pictures.
 
 ## Tools
 
@@ -88,9 +95,10 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from
 | `tb/` | self-checking testbench and the macros' behavioural models |
 | `model/` | bit-exact reference model, ETC2 decoder, vector generator |
 | `tests/cases/` | vectors written by `model/gen_vectors.py`, bad inputs for checks |
-| `constraints/` | SDC by mode: func, bist, shift |
+| `tests/faults/` | faults planted by the sign-off run in copies of the project |
+| `constraints/` | SDC by mode (func, bist, shift) and the pin order |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the floorplan, scan, reset and code latency checks |
+| `scripts/` | the floorplan, scan, reset and code latency checks, estimates and pictures |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | runs table and run records |
