@@ -204,6 +204,9 @@ proc read_pin_order {path} {
       continue
     }
     if {$header} {
+      if {$line ne [format "%-10s %-6s %5s %10s  %-5s %s" interface edge order offset_um layer port]} {
+        error "$path: the column header is missing"
+      }
       set header 0
       continue
     }
