@@ -279,11 +279,37 @@ compares every pin with its row after placing. The next attempt (007b) was
 stopped by hand during placement, after a change to ``flow/common.tcl``
 that would have made make rerun the stage in any case.
 
-9 Not run
-=========
+9 Clean checkout
+================
 
-The views were not compared with a second build in this run, since the
-clean-checkout rebuild is recorded in the next section. The scan chains
-were shifted in simulation only, and no ATPG was run. The macro paths are
-still estimates in both tables of section 6, since the macros have no
-SS or FF views.
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` then ran on a fresh clone of
+commit ef1fc42, with an empty build folder and an empty HOME. That commit
+holds this record's documents and a stricter check of the pin order file's
+header, which changes no result. The clone rebuilt the block from synthesis
+in 60 minutes, with every stage summary equal to run 007's, and ended:
+
+::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 91 s
+    SIGNOFF PASS thebe_tce: 30 passed; not applicable: frozen, antenna, levels, record
+
+The figures that it recorded equal those in ``runs/signoff.csv`` from run 007,
+so the file in the clone was left unchanged. The own checks in the same
+target passed: ``check_floorplan: 0 failing``, scan shift 16 of 16 chains,
+the four-state reset 5 of 5, the code latency 5 cycles, and the macro corner
+estimate with no miss (setup +48.3 ps, hold +21.3 ps in func).
+
+An earlier clean-checkout run of commit 1b7a8fa (007c) was stopped by hand
+during routing once commit ef1fc42 had replaced it. Its stage summaries up
+to the clock tree equalled run 007's.
+
+10 Not run
+==========
+
+Of the hand-off views only the pin view is compared with a committed copy.
+The LEF, Liberty, SPEF and netlist of the clean checkout were not compared
+with those of run 007. The scan chains were shifted in simulation only, and
+no ATPG was run. The macro paths are still estimates in both tables of
+section 6, since the macros have no SS or FF views.

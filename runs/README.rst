@@ -36,6 +36,8 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 007   c6d9a26   tree        +0.2       0.0       +7.4      -         -      7,238     007_closure
 007   c6d9a26   route       -2.9       -2.9      +10.0     0         0      7,240     007_closure
 007   c6d9a26   sign-off    +9.7       0.0       +7.1      0         0      7,156     007_closure
+007c  1b7a8fa   tree        +0.2       0.0       +7.4      -         -      7,238     007_closure (stopped, clean clone)
+007   ef1fc42   sign-off    +9.7       0.0       +7.1      0         0      7,156     007_closure (clean clone)
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
 
 2 RTL freeze

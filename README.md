@@ -29,8 +29,9 @@ ended with `SIGNOFF PASS thebe_tce: 30 passed`, its planted faults of the
 project's own checks and the pin view's comparison with the pin order
 included. The project's own checks (floorplan, SLVT share, scan shift,
 four-state reset, code latency) passed on the same database. The clean
-checkout run of the latest commit is recorded in
-`runs/007_closure.rst`, and the figures in `runs/signoff.csv`.
+checkout run of commit ef1fc42 rebuilt the block in 60 minutes on 8
+threads with equal figures and passed the same 30 checks. Both runs are
+recorded in `runs/007_closure.rst`, and the figures in `runs/signoff.csv`.
 `signoff/pending` is empty.
 
 The targets of the specification against the measured results are given in
