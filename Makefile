@@ -214,6 +214,7 @@ clean:
 # ============================================================================
 
 -include flow/backend.mk
+-include flow/model.mk
 
 SIGNOFF      ?= signoff
 
@@ -227,6 +228,7 @@ SIGNOFF_ARGS ?=
 
 signoff: gds views
 	$(SIGNOFF) run signoff/thebe_tce.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) model-check THREADS=$(THREADS)
 	$(MAKE) check-floorplan CHECK_ODB=$(OUT)/6_final.odb THREADS=$(THREADS)
 	$(MAKE) scan-sim xreset-sim code-latency THREADS=$(THREADS)
 	$(MAKE) -j2 macro-corners THREADS=$(THREADS)
@@ -246,8 +248,9 @@ CI_OUT       := build/ci
 # Model self-check, bench, coverage and mutants on the RTL, the flow through
 # placement, the early sign-off run on the placed database, the floorplan
 # check, the pin order, the four-state reset simulation and the code latency,
-# each with its failing case, and the failing case of the macro corner
-# estimate. Each step stops the run on failure.
+# each with its failing case, the failing case of the macro corner estimate,
+# and the abstract check on the committed abstract with its failing case.
+# Each step stops the run on failure.
 ci:
 	@mkdir -p $(CI_OUT)
 	python3 model/test_model.py
@@ -258,6 +261,7 @@ ci:
 	$(MAKE) xreset-sim xreset-sim-fails
 	$(MAKE) code-latency code-latency-fails
 	$(MAKE) macro-corners-fails THREADS=$(THREADS)
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) abstract-check-fails ABSTRACT=views/$(DESIGN).lef ABSTRACT_CASES=$(CI_OUT)
+	@echo "ci: 11 passed, 0 failed"
 
 .PHONY: ci

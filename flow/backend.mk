@@ -45,12 +45,16 @@ $(OUT)/6_final.gds: $(OUT)/6_final.gds.sig
 
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pins \
               $(foreach corner,SS FF,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-              $(foreach mode,func bist shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
+              $(foreach mode,func bist shift,$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+              $(VIEWS)/$(DESIGN).scan
+SCAN_RECORD := $(OUT)/4_place.scan
+
+.PHONY: views-update scan-description-fails abstract-check-fails
 
 views: $(VIEW_FILES)
 
 $(VIEWS)/views.sig: $(OUT)/6_final.odb FORCE
-	$(call sign,$(OUT)/6_final.odb $(SETTINGS) flow/common.tcl flow/views.tcl $(SDC_FILES),)
+	$(call sign,$(OUT)/6_final.odb $(SETTINGS) flow/common.tcl flow/views.tcl $(SDC_FILES) scripts/scan_chains.tcl scripts/check_abstract.py $(SCAN_RECORD),)
 
 # One session a corner, so that each view keeps its own corner's delays
 $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef &: $(VIEWS)/views.sig
@@ -68,6 +72,56 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pins &: $(VIEWS)/
 $(VIEWS)/$(DESIGN).gds: $(OUT)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# Scan chains traced in the routed database. The view is removed when any
+# chain differs from the stitching record, so that the next make runs the
+# check again.
+$(VIEWS)/$(DESIGN).scan: $(VIEWS)/views.sig
+	SCAN_ODB=$(OUT)/6_final.odb SCAN_RECORD=$(SCAN_RECORD) SCAN_OUT=$@ $(RUN_OPENROAD) scripts/scan_chains.tcl \
+	  > $(VIEWS)/scan.log 2>&1 || { rm -f $@; grep -E '^FAIL |passed' $(VIEWS)/scan.log || tail -20 $(VIEWS)/scan.log; exit 1; }
+	@grep -E '^[0-9]+ passed, 0 failed$$' $(VIEWS)/scan.log || { rm -f $@; exit 1; }
+
+# Committed copies of the text views. views/thebe_tce.pins links to the pin
+# order source and is left alone.
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,SS FF,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_min.lib) \
+                   $(foreach mode,func bist shift,$(DESIGN)_$(mode).sdc)
+
+views-update: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
+# The scan description must fail on a stitching record with two neighbouring
+# flops of one chain swapped, on that chain alone
+SCAN_CASES   := $(VIEWS)/cases/scan_description
+SWAP_CHAIN   ?= 7
+
+scan-description-fails: $(VIEWS)/$(DESIGN).scan
+	@mkdir -p $(SCAN_CASES)
+	python3 tests/cases/swap_scan_flops.py $(SCAN_RECORD) $(SWAP_CHAIN) $(SCAN_CASES)/swapped.scan
+	@if SCAN_ODB=$(OUT)/6_final.odb SCAN_RECORD=$(SCAN_CASES)/swapped.scan SCAN_OUT=$(SCAN_CASES)/$(DESIGN).scan \
+	    $(RUN_OPENROAD) scripts/scan_chains.tcl > $(SCAN_CASES)/scan_chains.log 2>&1; then \
+	  echo "the scan description passed a record with two flops swapped"; exit 1; \
+	fi
+	@grep -E '^FAIL |passed' $(SCAN_CASES)/scan_chains.log
+	@grep -qE '^FAIL chain +$(SWAP_CHAIN) flop [0-9]+ is .*, recorded ' $(SCAN_CASES)/scan_chains.log
+	@test "$$(grep -c '^FAIL' $(SCAN_CASES)/scan_chains.log)" = 1
+	@grep -qE '^[0-9]+ passed, 1 failed$$' $(SCAN_CASES)/scan_chains.log
+	@echo "the scan description failed on the swapped flops, as it must"
+
+# The abstract check passes the abstract and must fail on a copy that
+# obstructs the keep-out. CI gives it the committed abstract.
+ABSTRACT       ?= $(VIEWS)/$(DESIGN).lef
+ABSTRACT_CASES ?= $(VIEWS)/cases
+
+abstract-check-fails: $(ABSTRACT)
+	@mkdir -p $(ABSTRACT_CASES)
+	python3 scripts/check_abstract.py $<
+	python3 tests/cases/obstruct_keepout.py $< $(ABSTRACT_CASES)/obstructed.lef
+	@if python3 scripts/check_abstract.py $(ABSTRACT_CASES)/obstructed.lef > $(ABSTRACT_CASES)/abstract.log; then \
+	  echo "the abstract check passed an obstructed keep-out"; exit 1; \
+	fi
+	@grep -q "^FAIL abstract: M1 obstructs the keep-out" $(ABSTRACT_CASES)/abstract.log || { cat $(ABSTRACT_CASES)/abstract.log; exit 1; }
+	@echo "the abstract check failed on an obstructed keep-out, as it must"
 
 # ============================================================================
 # Worst paths

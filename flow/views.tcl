@@ -12,12 +12,55 @@ file mkdir $views_dir
 read_db $result_dir/6_final.odb
 set block [ord::get_db_block]
 
+# Comment line ahead of a written view, naming where it comes from
+set origin "Written by flow/views.tcl (make views) from the routed database of $design"
+proc add_header {path line} {
+  set file [open $path r]
+  set text [read $file]
+  close $file
+  set file [open $path w]
+  puts $file $line
+  puts -nonewline $file $text
+  close $file
+}
+
 # ============================================================================
 # Abstract, netlist and pin order
 # ============================================================================
 
 if {$corner eq "none"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+  # The chip places its thermal sensor and process monitor in the keep-out,
+  # so the abstract leaves that corner open below M5 and on the base layers
+  lassign [keepout_box] keepout_x keepout_y
+  lassign [list [microns [[$block getDieArea] xMax]] [microns [[$block getDieArea] yMax]]] die_x die_y
+  set file [open $views_dir/$design.lef r]
+  set lines [split [read $file] "\n"]
+  close $file
+  set abstract {}
+  set obstruction 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstruction 1
+    } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+      set obstruction 0
+    }
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {$obstruction && [regexp {^(\s*)RECT\s+0\s+0\s} $line -> indent]
+        && ($layer in $keepout_layers || ![regexp {^M[0-9]$} $layer])} {
+      lappend abstract [format "%sRECT  0 0 %g %g ;" $indent $keepout_x $die_y]
+      lappend abstract [format "%sRECT  %g 0 %g %g ;" $indent $keepout_x $die_x $keepout_y]
+      continue
+    }
+    lappend abstract $line
+  }
+  set file [open $views_dir/$design.lef w]
+  puts -nonewline $file [join $abstract "\n"]
+  close $file
+  add_header $views_dir/$design.lef "# $origin"
+  puts [exec python3 scripts/check_abstract.py $views_dir/$design.lef]
   write_verilog -remove_cells [list FILLER* TAPCELL*] $views_dir/$design.v
 
   write_pin_order $views_dir/$design.pins
@@ -37,6 +80,7 @@ if {$corner eq "sdc"} {
   set ::clock_tree_built 1
   read_sdc [dict get $mode_sdcs $mode]
   write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
+  add_header $views_dir/${design}_$mode.sdc "# $origin, $mode mode"
   exit
 }
 
@@ -78,3 +122,4 @@ read_spef $views_dir/${design}_$corner.spef
 # The model holds the tree's latency, not the source's
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+add_header $views_dir/${design}_$corner.lib "/* $origin, $corner corner */"

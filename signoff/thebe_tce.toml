@@ -107,10 +107,43 @@ reason = "scan flops are swapped after floorplanning and stitched by location af
 # Hand-off views
 # ============================================================================
 
-# The pin order is a source: the pins of the final layout must equal it
+# The committed views must equal those of the final layout. The pin view
+# links to the pin order source, which the layout must reproduce.
 [[rebuilt]]
-committed = "constraints/thebe_tce.pins"
+committed = "views/thebe_tce.pins"
 built     = "build/views/thebe_tce.pins"
+
+[[rebuilt]]
+committed = "views/thebe_tce.lef"
+built     = "build/views/thebe_tce.lef"
+
+[[rebuilt]]
+committed = "views/thebe_tce_SS.lib"
+built     = "build/views/thebe_tce_SS.lib"
+
+[[rebuilt]]
+committed = "views/thebe_tce_FF.lib"
+built     = "build/views/thebe_tce_FF.lib"
+
+[[rebuilt]]
+committed = "views/thebe_tce_SS_min.lib"
+built     = "build/views/thebe_tce_SS_min.lib"
+
+[[rebuilt]]
+committed = "views/thebe_tce_FF_min.lib"
+built     = "build/views/thebe_tce_FF_min.lib"
+
+[[rebuilt]]
+committed = "views/thebe_tce_func.sdc"
+built     = "build/views/thebe_tce_func.sdc"
+
+[[rebuilt]]
+committed = "views/thebe_tce_bist.sdc"
+built     = "build/views/thebe_tce_bist.sdc"
+
+[[rebuilt]]
+committed = "views/thebe_tce_shift.sdc"
+built     = "build/views/thebe_tce_shift.sdc"
 
 # ============================================================================
 # Power
@@ -172,3 +205,26 @@ says    = "FAIL code latency max 9 over limit 8 cycles"
 name    = "pin_order_moved"
 patch   = "tests/faults/pin_order_moved.patch"
 fails   = "rebuilt"
+
+# The model check must fail on a slow model with one setup arc 10% longer
+[[fault]]
+name    = "scaled_model_arc"
+build   = "python3 tests/cases/damage_model_arc.py build/views/thebe_tce_SS.lib tile_valid setup_rising 1.1 build/views/thebe_tce_SS.lib"
+command = "for reading in alone paired; do CORNER=SS MODEL_MAX=build/views/thebe_tce_SS.lib MODEL_MIN=build/views/thebe_tce_SS_min.lib MODEL_DIR=build/views/model MODEL_READING=$reading sta -no_init -no_splash -exit scripts/model_top.tcl || exit 1; done; python3 scripts/model_check.py SS build/views/model"
+says    = "FAIL model SS"
+
+# The abstract check must fail on an abstract that obstructs the keep-out
+[[fault]]
+name    = "obstructed_keepout"
+build   = "python3 tests/cases/obstruct_keepout.py build/views/thebe_tce.lef build/views/thebe_tce.lef"
+command = "python3 scripts/check_abstract.py build/views/thebe_tce.lef"
+says    = "FAIL abstract: M1 obstructs the keep-out"
+
+# The scan description must fail on a stitching record with two flops of
+# chain 7 swapped
+[[fault]]
+name    = "swapped_scan_flops"
+build   = "python3 tests/cases/swap_scan_flops.py $out/4_place.scan 7 $out/4_place.scan"
+command = "SCAN_ODB=$out/6_final.odb SCAN_RECORD=$out/4_place.scan SCAN_OUT=build/views/swapped.scan openroad -no_init -no_splash -exit -threads 4 scripts/scan_chains.tcl"
+says    = "FAIL chain  7 flop"
+needs   = ["$out/6_final.odb"]
