@@ -7,44 +7,265 @@
 Thebe-TCE integration notes
 ==============================
 
+Thebe-TCE is one flat ASAP7 block of 177.12 x 112.32 um, clocked by
+``core_clk`` at 1.0 GHz and ``reg_clk`` at 250 MHz, with its supplies on M9.
+These notes give the chip team what it needs to place, power, clock and test
+the block. The ports and registers are specified in the interface document.
+Every figure below comes from the routed database of run 007 and the views
+that ``make views`` wrote from it at commit 805211d, unless another run is
+named.
+
 1 Hand-off views
 ================
 
-The views handed to chip integration are built by ``make views`` from the
-routed database and listed in the following table. None of them is committed.
-Each is rebuilt from the committed sources and the installed tools.
+The views are built by ``make views`` from the routed database. The views
+that chip integration reads as text are committed under ``views/``, and
+every sign-off run compares each of them with the one just built (the
+``rebuilt`` check, Liberty figures within 1% or 0.5 ps). GDS, netlist and
+SPEF are built only. The views are listed in the following table.
 
-=====================  ===========================================  ==================================
-View                   File                                         Source
-=====================  ===========================================  ==================================
-layout                 ``build/views/thebe_tce.gds``                routed database, kit cells merged
-abstract               ``build/views/thebe_tce.lef``                routed database
-timing, slow corner    ``build/views/thebe_tce_SS.lib``             routed database, SS, one session
-timing, fast corner    ``build/views/thebe_tce_FF.lib``             routed database, FF, one session
-netlist                ``build/views/thebe_tce.v``                  scan-inserted, routed
-parasitics             ``build/views/thebe_tce_SS.spef`` and FF     routed database
-constraints            ``build/views/thebe_tce_func.sdc``,          each mode's SDC with its sourced
-                       ``_bist.sdc`` and ``_shift.sdc``             files, written by OpenSTA
-pin order              ``build/views/thebe_tce.pins``               routed database, equal to the
-                                                                    committed pin order
-=====================  ===========================================  ==================================
+==================  =================================  ==========  =====================================
+View                File                               Committed   Written by
+==================  =================================  ==========  =====================================
+layout              ``build/views/thebe_tce.gds``      no          ``flow/gds.py``, kit cells merged
+abstract            ``views/thebe_tce.lef``            yes         ``flow/views.tcl``
+timing, slow        ``views/thebe_tce_SS.lib``         yes         ``flow/views.tcl``, SS session
+timing, fast        ``views/thebe_tce_FF.lib``         yes         ``flow/views.tcl``, FF session
+min delay, slow     ``views/thebe_tce_SS_min.lib``     yes         ``scripts/model_min_lib.py``
+min delay, fast     ``views/thebe_tce_FF_min.lib``     yes         ``scripts/model_min_lib.py``
+constraints         ``views/thebe_tce_func.sdc``,      yes         ``flow/views.tcl``, one a mode
+                    ``_bist.sdc``, ``_shift.sdc``
+pin order           ``views/thebe_tce.pins``           yes         link to ``constraints/thebe_tce.pins``
+netlist             ``build/views/thebe_tce.v``        no          ``flow/views.tcl``, scan-inserted
+scan chains         ``build/views/thebe_tce.scan``     no          ``scripts/scan_chains.tcl``
+parasitics          ``build/views/thebe_tce_SS.spef``  no          ``flow/views.tcl``, one a corner
+                    and ``_FF.spef``
+==================  =================================  ==========  =====================================
 
-The outline is fixed at 177.12 x 112.32 um, and the pin order is a committed
-source, ``constraints/thebe_tce.pins``. It gives each port's interface, edge,
-order along the edge, offset from the die's south-west corner and layer. The
-floorplan places every port from it, and sign-off checks that the pin view
-of the final layout equals it, so the pins stay where they are when the
-netlist or the flow changes. A change of the pin order is a change of that
-file, made with the chip's floorplan.
+The pin order is a source. The floorplan places every port from it, and the
+pin view of the final layout must equal it. A change of the pin order is a
+change of that file, made with the chip's floorplan. It gives each port's
+interface, edge, order along the edge, offset from the die's south-west
+corner and layer.
 
-The timing views are written from an SDC without ``set_driving_cell``, each
-corner in a session of its own, so that the fast view keeps the fast
+The scan chain description is traced from the connectivity of the routed
+database and compared with the stitching record. ``make views`` stops if
+they differ.
+
+2 Outline and keep-out
+======================
+
+The die is 177.12 x 112.32 um (19,894 um2) with a core of 172.8 x 108.0 um.
+The pins are on the west edge (tile input), the east edge (code output) and
+the south edge (clocks, resets, register port, BIST and scan), and none is
+on the north edge.
+
+The block leaves a keep-out in its north-east corner for the chip's thermal
+sensor and process monitor, which the chip places where the block runs
+hottest. Its place and rules are given in the following table.
+
+=========================  ====================================================
+Item                       Value
+=========================  ====================================================
+place                      north-east corner, x 160.12 to 177.12 um, y 95.32
+                           to 112.32 um from the die's south-west corner
+size                       17 x 17 um, a 15 x 15 um area and a 2 um halo on
+                           its west and south sides
+inside, from the block     no cells, rows, taps or pins, and no wire on M1
+                           to M4
+above, from the block      wires and supply straps on M5 to M9
+abstract                   open on M1 to M4 and the base layers over the
+                           corner, obstructed from M5 up
+for the chip               the sensor and monitor sit in the corner with
+                           their wiring on M1 to M4, reached from the north
+                           or east edge
+=========================  ====================================================
+
+``make views`` checks the abstract against these rules
+(``scripts/check_abstract.py``), and the floorplan check holds the routed
+database to them.
+
+3 Clocks
+========
+
+Each clock pin drives one tree, built from LVT buffers after placement. The
+insertion delays from each clock pin to the register and macro clock pins
+are given in the following table. They are the clock tree figures of the
+timing models, without on-chip variation. The chip balances its own tree to
+them.
+
+============  ======  =========  =========  ==========
+Clock         Corner  Minimum    Maximum    Spread
+============  ======  =========  =========  ==========
+``core_clk``  SS      182.1 ps   229.4 ps   47.3 ps
+``core_clk``  FF      112.1 ps   141.7 ps   29.6 ps
+``reg_clk``   SS      52.0 ps    58.6 ps    6.6 ps
+``reg_clk``   FF      31.8 ps    36.5 ps    4.6 ps
+============  ======  =========  =========  ==========
+
+Sign-off measured 35.0 ps of clock skew between launching and capturing
+registers, and 21.0 ps of skew among the registers on port paths. The spread
+above is larger, because it spans the whole tree, the macro clock gates
+included. The two clocks are asynchronous, and no path is timed between them
+except through the register port's synchronizers.
+
+4 Port timing and models
+========================
+
+4.1 Budgets
+-----------
+
+The port budgets count from the mean clock arrival at the block's
+registers, so that the tree's insertion delay is not charged to them. They
+are given by interface in the following table. The block was closed with a
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output.
+
+==========  ================================  ============  ===============  ================
+Interface   Ports                             Clock         Input delay      Output delay
+==========  ================================  ============  ===============  ================
+tile        ``tile_*`` in,                    ``core_clk``  400 ps max,      400 ps max,
+            ``tile_ready`` out                              0 min            0 min
+code        ``code_*`` out,                   ``core_clk``  500 ps max,      500 ps max,
+            ``code_ready`` in                               0 min            0 min
+register    ``reg_*``                         ``reg_clk``   1,800 ps max,    1,800 ps max,
+                                                            0 min            0 min
+reset       ``core_rst_n``, ``reg_rst_n``     own clock     1 ns and 4 ns    none
+                                                            bounds
+BIST        ``bist_start`` in,                ``core_clk``  1 ns bound       4 ns bound
+            ``bist_done``, ``bist_fail`` out
+scan        ``scan_in``, ``scan_out``,        both, shift   4,000 ps max,    4,000 ps max,
+            ``scan_en``, ``test_mode``                      0 min            0 min
+==========  ================================  ============  ===============  ================
+
+The resets, ``bist_start``, ``bist_done`` and ``bist_fail`` are
+asynchronous. Their bounds replace a budget, and the synchronizers, not a
+hold check, guard them.
+
+4.2 Timing models
+-----------------
+
+The Liberty models are written by OpenSTA's ``write_timing_model``, one
+corner a session, from the functional constraints without
+``set_driving_cell``. Three properties of that command matter at the chip:
+
+- It sets the constraints' derates aside, so the models carry no on-chip
+  variation. The chip's own derates apply to them as to any cell.
+- It keeps one delay per output edge, from the longest path. A chip that
+  reads hold from the model alone sees the block's outputs change too late,
+  by up to 144.5 ps at SS and 88.8 ps at FF on ``tile_ready``, and by up
+  to 27.4 ps at SS and 13.6 ps at FF on the other outputs.
+- The clock-to-output table of each output is the last driver's own table
+  moved to the path's delay, so it leaves out the wire from that driver to
+  the pin.
+
+The min-delay models correct the second point. Each is the model with every
+output's clock-to-output table moved, edge by edge, to the shortest path of
+the routed block at 10 fF. The chip reads each corner as a pair::
+
+    read_liberty -max views/thebe_tce_SS.lib
+    read_liberty -min views/thebe_tce_SS_min.lib
+
+What the models give at the pins, against the clock edge at the block's
+clock pin, is given in the following table, with the block's own timing
+under its 5% derates beside it. The worst port of each interface is shown.
+Inputs give their setup and hold times, outputs their longest and shortest
 clock-to-output.
 
-The block's worst hold slack is +7.1 ps at FF in run 007, on a scan path
-from one flop's output to the next flop's scan input. Flat timing at the
-chip level can read hold inside a block a few ps worse than the block alone,
-so the chip's own flat timing run must check these paths.
+==========  ===============================  ==========  ===========  ==========  ===========
+Interface   Figure                           Model, SS   Block, SS    Model, FF   Block, FF
+                                                         with OCV                 with OCV
+==========  ===============================  ==========  ===========  ==========  ===========
+tile        input setup                      156.0 ps    181.3 ps     86.7 ps     102.1 ps
+tile        input hold                       113.2 ps    128.4 ps     84.4 ps     93.8 ps
+tile        ``tile_ready``, longest          654.2 ps    693.8 ps     374.8 ps    400.1 ps
+tile        ``tile_ready``, shortest         490.6 ps    466.1 ps     281.0 ps    266.9 ps
+code        ``code_ready`` setup             181.8 ps    208.4 ps     118.4 ps    135.3 ps
+code        ``code_ready`` hold              90.4 ps     107.1 ps     68.3 ps     77.9 ps
+code        outputs, longest                 432.8 ps    455.3 ps     230.5 ps    242.9 ps
+code        outputs, shortest                342.2 ps    325.1 ps     192.7 ps    183.0 ps
+register    input setup                      267.3 ps    284.7 ps     131.7 ps    140.9 ps
+register    input hold                       11.7 ps     16.8 ps      12.0 ps     14.9 ps
+register    outputs, longest                 280.8 ps    297.3 ps     138.6 ps    147.4 ps
+register    outputs, shortest                195.2 ps    185.5 ps     102.6 ps    97.5 ps
+reset       recovery, worst                  -56.4 ps    -52.7 ps     -32.2 ps    -30.0 ps
+BIST        ``bist_start`` setup             -158.8 ps   -148.3 ps    -104.7 ps   -98.1 ps
+BIST        ``bist_done``, ``bist_fail``,    394.1 ps    414.3 ps     213.9 ps    225.2 ps
+            longest
+BIST        ``bist_done``, ``bist_fail``,    361.8 ps    343.8 ps     202.4 ps    192.3 ps
+            shortest
+scan        ``scan_out``, longest            516.7 ps    543.1 ps     294.7 ps    310.0 ps
+scan        ``scan_out``, shortest           289.4 ps    274.9 ps     157.8 ps    149.9 ps
+==========  ===============================  ==========  ===========  ==========  ===========
+
+The inputs' hold times are positive because the input registers sit near
+the pins while their clock arrives 110 to 230 ps after the clock pin. The
+chip must hold the tile inputs up to 128 ps after the clock edge at the pin
+at SS, and 94 ps at FF. The difference between each model column and the block column
+beside it is what the block's own derate adds. A chip that derates the
+model's delay arcs recovers most of it on the outputs. On the inputs, the
+setup and hold times are checks of the model, which a cell derate does not
+scale, so the chip must either add that difference as margin or derate the
+model's checks until they meet the block's column.
+
+The models describe the functional mode. ``test_mode``, ``scan_en`` and
+``scan_in`` have no arcs, because the functional constraints hold them low,
+and the unread register bits (``reg_addr[1:0]``, ``reg_wdata[3]`` and
+``reg_wdata[31:7]``) have none either. The scan ports are timed in shift by
+the block's own constraints, with the 4 ns budgets of section 4.1.
+
+4.3 Model check
+---------------
+
+``make model-check``, which ``make signoff`` runs after the views, times a
+one-instance top with each corner's model pair and compares every port with
+the routed block. The top gets a zero input or output delay on every port
+against its clock, 10 fF on every output, propagated clocks and no
+exception. The block gets the same, with the derates, port delays,
+uncertainty and port exceptions of its constraints removed as
+``write_timing_model`` removes them, and with the same parasitics as the
+models. Each input's setup time is then its period less its setup slack,
+its hold time its hold slack negated, and each output's longest and
+shortest clock-to-output its period less its setup slack and its hold
+slack.
+
+The tolerance of each comparison is derived from how the model is made, as
+the following table shows.
+
+=================================  ===============================================  =================================
+Figure                             Source in the model                              Tolerance
+=================================  ===============================================  =================================
+input setup and hold               a scalar from the same paths                     0.5 ps, the tables' rounding
+longest clock-to-output            the last driver's table, moved to the path's     0.5 ps plus the port's own wire
+                                   delay, without the wire to the pin               delay, from the block's path
+shortest clock-to-output           the min-delay model, moved to the block's        0.5 ps
+                                   shortest path
+=================================  ===============================================  =================================
+
+The check fails on a port without timing on the block, on a missing arc in
+a model, and on any difference past its tolerance. Ports with no arc by
+design (section 4.2), and the missing hold arcs of the asynchronous inputs,
+are listed in the check with their reasons, and a listed port that has an
+arc also fails it. The results are given in the following table.
+
+======  ================  =========================================  ============
+Corner  Figures compared  Largest difference                         Tolerance
+======  ================  =========================================  ============
+SS      1,629 of 600      -6.51 ps, ``tile_ready`` longest           12.32 ps
+        ports
+FF      1,629 of 600      -6.29 ps, ``tile_ready`` longest           11.41 ps
+        ports
+======  ================  =========================================  ============
+
+All other longest clock-to-output figures agree within 0.6 ps, and every
+input and shortest clock-to-output figure within 0.01 ps. The shortest
+figures agree by construction, so for them the check shows only that the
+min-delay model is read as intended. ``make model-check-fails`` shows the
+check failing on a slow model with the ``tile_valid`` setup time 10% longer
+and on one without the ``code_ready`` hold arc, and the sign-off run plants
+the first as a fault.
+
+4.4 Macros
+----------
 
 The macros have typical timing views only, and sign-off derates their delays
 by 10% at every corner. ``make macro-corners`` estimates the paths into and
@@ -68,17 +289,150 @@ like the kit's would take 77 ps rather than 50. On hold the typical views
 are the more pessimistic of the two. Both figures are estimates until the
 macros have views at SS and FF.
 
-2 Supplies
-==========
+The block's worst hold slack is +7.1 ps at FF, on a scan path from one
+flop's output to the next flop's scan input. Flat timing at the chip level
+can read hold inside a block a few ps worse than the block alone, so the
+chip's own flat timing run must check these paths.
 
-``VDD`` and ``VSS`` are pins on M9. The block's grid has M1 and M2 rails, M5
-and M6 straps, which also cross every macro to join its M4 supply pins, and
-M7, M8 and M9 straps across the block. Each layer joins the next one up
-through its own via array. The static drop limit of 2.5% per rail is the
-block's own share. A drop at the chip level adds to it.
+5 Routing and supply
+====================
 
-3 Memory BIST procedure
-=======================
+The block uses every metal layer, as the following table shows. The
+abstract obstructs M1 to M9 over the whole block, the keep-out aside, so the
+chip routes nothing over it.
+
+=======  ================================================  ===========================
+Layer    Block                                             Pins
+=======  ================================================  ===========================
+M1       cell rails                                        none
+M2, M3   signal wires                                      none
+M4       signal and clock wires, macro pins                west and east edges
+M5       signal and clock wires, straps every 5.4 um and   south edge
+         across every macro
+M6       signal and clock wires, straps every 5.4 um       west and east edges
+M7       signal wires, straps every 10.8 um                south edge
+M8       straps every 21.6 um                              none
+M9       supply straps                                     ``VDD`` and ``VSS``
+=======  ================================================  ===========================
+
+``VDD`` and ``VSS`` are eight vertical M9 straps each, 1.6 um wide, at a
+21.6 um pitch across the full height of the core. The ``VDD`` straps start
+at x = 7.28 um and the ``VSS`` straps at x = 5.36 um. The chip's grid lands
+on all sixteen. Each layer of the block's grid joins the next one up through
+its own via array, and the macros' M4 supply pins are crossed by M5 straps.
+
+Static IR drop at the workload, with the specification's macro power
+estimates and the supplies held ideal at the M9 straps, is given in the
+following table with the power. The limit of 2.5% a rail (17.5 mV) is the
+block's own share, so a drop in the chip's grid adds to it.
+
+==================================  ============
+Figure                              Value
+==================================  ============
+IR drop, ``VDD``                    0.86%
+IR drop, ``VSS``                    0.93%
+power at the workload, TT           49.0 mW
+of which the 14 macros              29.2 mW
+of which the clock tree             4.6 mW
+of which leakage                    1.8 mW
+==================================  ============
+
+The macros' power is the specification's estimate of 2.5 mW for each 64x64
+bank and 1.5 mW for each 32x46 bank, 27.0 mW in all, added to what their
+typical Liberty views give. The power and the drop are estimates for that
+reason. Activity comes from a bench run without cell delays, so glitch power
+is left out.
+
+6 Modes and pins
+================
+
+The block runs in one of three modes. The values of the test pins in each
+are given in the following table.
+
+=======  =============  ===========  ==================  ============  ===========  ==========================
+Mode     ``test_mode``  ``scan_en``  ``bist_start``      ``core_clk``  ``reg_clk``  Resets
+=======  =============  ===========  ==================  ============  ===========  ==========================
+func     0              0            low or high, no     1.0 GHz       250 MHz      released
+                                     rise
+bist     0              0            one rise starts     1.0 GHz       250 MHz      released
+                                     a run
+shift    1              1            low                 100 MHz       100 MHz      held high, synchronizers
+                                                                                    bypassed
+=======  =============  ===========  ==================  ============  ===========  ==========================
+
+``test_mode`` only selects the port resets in place of the synchronized
+ones. ``scan_en`` is the scan enable of every scan flop and the test enable
+of the 28 macro clock gates. ``bist_start`` enters a two-flop synchronizer
+outside the scan chains, and only a rise starts a run.
+
+7 Resets
+========
+
+Each clock has its own active-low reset, which passes two flops with
+asynchronous clear and then two ordinary flops on its clock. The timing of
+each reset is given in the following table.
+
+==============  ============  =========================  =========================  ==========
+Reset           Clock         Logic reset at             Logic released at          Minimum
+==============  ============  =========================  =========================  ==========
+``core_rst_n``  ``core_clk``  third edge after the pin   fourth edge after the pin  32 ns
+                              falls                      rises
+``reg_rst_n``   ``reg_clk``   third edge after the pin   fourth edge after the pin  32 ns
+                              falls                      rises
+==============  ============  =========================  =========================  ==========
+
+At power-up both resets are held low for at least 32 ns with both clocks
+running, then released in either order. The 32 ns cover 32 core cycles,
+8 register cycles and the return of the register handshake to idle. No
+order of release is needed, because the core performs a register access
+only after its own reset has been released, and the register side takes a
+new request only after the previous handshake has returned to idle in both
+domains. ``tile_ready`` rises at the fourth core edge after ``core_rst_n``
+rises, when the buffer has room and BIST is idle.
+
+A core reset alone empties the buffers, flushes the pipeline, returns the
+registers to their defaults and stops BIST. A register reset alone abandons
+any transfer. With ``test_mode`` high the synchronizers are bypassed and
+each reset acts at the next edge of its clock.
+
+8 Scan
+======
+
+The block has 16 scan chains, stitched by location after placement. Their
+clocks and lengths are given in the following table, with the polarity at
+``scan_out`` that the shift simulation of the final netlist measured.
+
+==========  ============  =======  ==========
+Chain       Clock         Flops    Output
+==========  ============  =======  ==========
+0 to 13     ``core_clk``  500      true
+14          ``core_clk``  497      inverted
+15          ``reg_clk``   55       inverted
+==========  ============  =======  ==========
+
+The chains hold 7,552 scan flops, every flop of the netlist but the 14 of
+the synchronizers. A scan flop has only an inverted output, so a chain of
+odd length delivers its pattern inverted. ``build/views/thebe_tce.scan``
+lists each chain's scan input, scan output, clock, length and flops in
+shift order, with each flop's polarity.
+
+Shift and capture are run as follows.
+
+1. Raise ``test_mode`` and hold ``bist_start`` low. The reset synchronizers
+   are bypassed, so ``core_rst_n`` and ``reg_rst_n`` act directly.
+2. Hold both resets high and raise ``scan_en``.
+3. Shift 500 clocks at 100 MHz on both clocks, loading ``scan_in`` and
+   reading ``scan_out``.
+4. Lower ``scan_en`` and give one capture clock on both clocks at the shift
+   rate, then shift again.
+
+Capture at 100 MHz needs no constraint of its own. With ``scan_en`` low the
+paths are the functional ones, which close at 1.0 GHz in func, except the
+reset bypass, which the shift constraints time. No at-speed capture is
+constrained. The patterns are the chip's, and no ATPG was run here.
+
+9 Memory BIST
+=============
 
 BIST is run from the pins as follows.
 
@@ -86,32 +440,53 @@ BIST is run from the pins as follows.
    resets released.
 2. Raise ``bist_start``. It may stay high until ``bist_done`` rises or be
    pulsed for at least two core cycles.
-3. Wait for ``bist_done``. A run ends well within 2,000 core cycles of the
-   rise of ``bist_start``.
+3. Wait for ``bist_done``, 647 core cycles after the rise of ``bist_start``
+   and within 2,000 in every case.
 4. Read ``bist_fail``, or read the BIST register (0x0010) for the
    per-macro flags.
 5. Lower ``bist_start`` before the next run. Only a new rise starts one.
 
-A BIST start discards every block before its last accumulate. Tiles must be
-offered again after the run. The DISCARDED field of STATUS counts them.
+A start discards every block before its last accumulate, so tiles must be
+offered again after the run. The DISCARDED field of STATUS counts them. The
+pins and the BIST register read during and after a run are given in the
+following table.
 
-4 Scan procedure
-================
+==========================  ============  ============  ==========================  ================
+Pin or field                During run    Pass          Fail                        After core reset
+==========================  ============  ============  ==========================  ================
+``bist_done``               0             1             1                           0
+``bist_fail``               0             0             1                           0
+BIST register (0x0010)      0x00000000    0x00000001    0x00000003 and one bit of   0x00000000
+                                                        15:2 per failing macro
+==========================  ============  ============  ==========================  ================
 
-Scan uses 16 chains of at most 800 flops. Chains 0 to 14 shift on
-``core_clk`` and chain 15 on ``reg_clk``, both at 100 MHz in shift. The
-procedure is as follows.
+Bits 2 to 7 flag the input buffer banks 0 to 5, bits 8 to 11 the T
+candidate banks of slots 0 to 3, and bits 12 to 15 the H candidate banks.
+A failing input buffer bank 3 reads 0x00000023, and a failing H bank of
+slot 2 reads 0x00004003. STATUS reads alike after a pass and a fail.
 
-1. Raise ``test_mode``. The reset synchronizers are bypassed, so
-   ``core_rst_n`` and ``reg_rst_n`` act directly.
-2. Hold both resets high and raise ``scan_en``.
-3. Shift the pattern in on ``scan_in`` while reading ``scan_out``, one bit
-   per clock, for the length of the longest chain.
-4. Lower ``scan_en`` for one capture clock, then shift again.
+The run takes 647 core cycles: two in the synchronizer, one to start, 640
+for the March C- operations over 64 addresses, three for the last read and
+compare and one for the result. Every BIST run of the testbench, passing
+and failing, first and later, took 647 cycles. A rise of ``bist_start`` just
+before a core edge can be taken one edge later, giving 648.
 
-The scan flops have only an inverted output, so a chain inverts at each flop
-and a pattern reaches ``scan_out`` inverted once for every flop it passes.
-The chain lengths and the order of flops are written to
-``build/thebe_tce/4_place.scan`` by the stitching step. ``make scan-sim``
-shifts a pattern through every chain of the final netlist and checks each
-length and polarity.
+10 Estimates and open points
+============================
+
+The following items rest on estimates or stay open.
+
+- The macros have typical timing views only. Their corner margins in
+  section 4.4 are estimates, made with the flow's extraction.
+- The macros' power and the IR drop use the specification's power
+  estimates for them.
+- The timing models carry no on-chip variation, and their longest
+  clock-to-output figures leave out the last wire, by at most 6.5 ps
+  (section 4.3).
+- The worst hold slack inside the block is +7.1 ps at FF, on scan paths.
+  The chip's flat timing must check them.
+- No ATPG was run, and capture is covered by the argument of section 8, not
+  by a constraint.
+- Three mutants of the testbench run survive. They are listed in the record
+  of run 003.
+- signoff/pending is empty.

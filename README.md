@@ -68,23 +68,31 @@ which runs `make ci`: the reference model's self-check, the sign-off tool on
 the RTL (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through
 placement, the early sign-off run on the placed database, and the floorplan,
 pin order, four-state reset and code latency checks, each with its failing
-case, and the failing case of the macro corner estimate.
+case, the failing case of the macro corner estimate, and the abstract check
+on the committed abstract with its failing case.
 
 `make signoff` rebuilds the block to GDS and views, runs every sign-off
-check, then the project's floorplan check on the final database, scan shift,
-four-state reset, code latency and the macro corner estimate. Sign-off's
-`faults` check plants the bad input of each own check in a copy of the
-project and sees it fail. `make signoff` runs outside CI. `make views` alone
-writes the hand-off views (GDS, LEF, Liberty and SPEF at SS and FF, netlist,
-SDC by mode, pin order) under `build/views`, `make worst-paths` the worst
-paths after a sign-off run, and `make pictures` the layout, congestion and
-clock tree pictures.
+check, then the timing model check, the project's floorplan check on the
+final database, scan shift, four-state reset, code latency and the macro
+corner estimate. Sign-off's `faults` check plants the bad input of each own
+check in a copy of the project and sees it fail, and its `rebuilt` check
+compares each committed view with the one just built. `make signoff` runs
+outside CI.
+
+`make views` alone writes the hand-off views under `build/views`: GDS, LEF
+abstract, Liberty models and their min-delay companions at SS and FF, SPEF,
+the scan-inserted netlist, its scan chain description, the SDC of each mode
+and the pin order. `make views-update` copies the text views into `views/`,
+where they are committed. `make model-check` compares the Liberty models with
+the routed block at every port, `make worst-paths` writes the worst paths
+after a sign-off run, and `make pictures` the layout, congestion and clock
+tree pictures. The integration notes are [doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
 The flow needs the installed `signoff` command (the project's sign-off),
-Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
-Python 3, and the
+Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus
+Verilog, KLayout and Python 3, and the
 ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from
 `signoff run signoff/thebe_tce.toml` counts as signed off.
 
@@ -98,8 +106,9 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from
 | `tests/cases/` | vectors written by `model/gen_vectors.py`, bad inputs for checks |
 | `tests/faults/` | faults planted by the sign-off run in copies of the project |
 | `constraints/` | SDC by mode (func, bist, shift) and the pin order |
+| `views/` | committed hand-off views: LEF abstract, Liberty models, SDC by mode, pin order |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the floorplan, scan, reset and code latency checks, estimates and pictures |
+| `scripts/` | the floorplan, scan, reset, code latency, abstract and timing model checks, estimates and pictures |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | runs table and run records |
