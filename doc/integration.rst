@@ -11,9 +11,8 @@ Thebe-TCE is one flat ASAP7 block of 177.12 x 112.32 um, clocked by
 ``core_clk`` at 1.0 GHz and ``reg_clk`` at 250 MHz, with its supplies on M9.
 These notes give the chip team what it needs to place, power, clock and test
 the block. The ports and registers are specified in the interface document.
-Every figure below comes from the routed database of run 007 and the views
-that ``make views`` wrote from it at commit 805211d, unless another run is
-named.
+Every figure below comes from release run 008 of commit cfba7c8, unless
+another run is named.
 
 1 Hand-off views
 ================
@@ -200,8 +199,10 @@ scan        ``scan_out``, shortest           289.4 ps    274.9 ps     157.8 ps  
 The inputs' hold times are positive because the input registers sit near
 the pins while their clock arrives 110 to 230 ps after the clock pin. The
 chip must hold the tile inputs up to 128 ps after the clock edge at the pin
-at SS, and 94 ps at FF. The difference between each model column and the block column
-beside it is what the block's own derate adds. A chip that derates the
+at SS, and 94 ps at FF. Both lie inside the budget, whose 0 ps minimum
+input delay counts from the mean register clock arrival, 222 ps at SS and
+132 ps at FF. The difference between each model column and the block
+column beside it is what the block's own derate adds. A chip that derates the
 model's delay arcs recovers most of it on the outputs. On the inputs, the
 setup and hold times are checks of the model, which a cell derate does not
 scale, so the chip must either add that difference as margin or derate the
@@ -271,8 +272,8 @@ The macros have typical timing views only, and sign-off derates their delays
 by 10% at every corner. ``make macro-corners`` estimates the paths into and
 out of the macros with the macro arcs and checks scaled by the ratios of
 the kit's own flop instead (clock-to-output 1.50 at SS and 0.70 at FF, setup
-1.54 at SS, hold 0.75 at FF). The margins that it gives on run 007 are
-listed in the following table, with the sign-off constraints' figures.
+1.54 at SS, hold 0.75 at FF). The margins that it gives are listed in the
+following table, with the sign-off constraints' figures.
 
 =====  ======================  ====================  ==================
 Mode   Macro paths             Sign-off SDC          Scaled estimate
@@ -467,9 +468,10 @@ slot 2 reads 0x00004003. STATUS reads alike after a pass and a fail.
 
 The run takes 647 core cycles: two in the synchronizer, one to start, 640
 for the March C- operations over 64 addresses, three for the last read and
-compare and one for the result. Every BIST run of the testbench, passing
-and failing, first and later, took 647 cycles. A rise of ``bist_start`` just
-before a core edge can be taken one edge later, giving 648.
+compare and one for the result. In the sign-off bench every BIST run took
+647 cycles, the runs with a failing macro included. A rise of
+``bist_start`` just before a core edge can be taken one edge later, giving
+648.
 
 10 Estimates and open points
 ============================

@@ -38,6 +38,9 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 007   c6d9a26   sign-off    +9.7       0.0       +7.1      0         0      7,156     007_closure
 007c  1b7a8fa   tree        +0.2       0.0       +7.4      -         -      7,238     007_closure (stopped, clean clone)
 007   ef1fc42   sign-off    +9.7       0.0       +7.1      0         0      7,156     007_closure (clean clone)
+008a  cfba7c8   views       -          -         -         -         -      -         008_release (options refused)
+008b  cfba7c8   sign-off    +9.7       0.0       +7.1      0         0      7,156     008_release (build of 008a)
+008   cfba7c8   sign-off    +9.7       0.0       +7.1      0         0      7,156     008_release (release 1.0)
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
 
 2 RTL freeze

@@ -1,0 +1,173 @@
+.. ============================================================================
+.. release.rst
+.. Thebe-TCE release 1.0 notes
+.. ============================================================================
+
+==========================
+Thebe-TCE release 1.0
+==========================
+
+Release 1.0 of Thebe-TCE is commit cfba7c8, tagged ``v1.0``. It is the
+ETC2 T, H and planar block encoder of the specification, signed off as one
+flat ASAP7 block at 1.0 GHz with 14 register-file macros. The release run,
+run 008, rebuilt it from a fresh clone of that commit and ended in
+``SIGNOFF PASS``. The commits after it add only this document and the run's
+record.
+
+1 Contents
+==========
+
+The release holds the sources and the committed views listed in the
+following table. Everything else is built from them with the installed
+tools.
+
+==================  ==================================================
+Folder              Contents
+==================  ==================================================
+``rtl/``            SystemVerilog RTL, one module per file
+``tb/``             testbench, macro models, scan, reset and latency
+                    benches
+``model/``          reference model and vector generator
+``constraints/``    SDC of the func, bist and shift modes, pin order
+``flow/``           Yosys and OpenROAD scripts by stage, make rules
+``scripts/``        the project's own checks, estimates and pictures
+``signoff/``        sign-off configuration and the specification's
+                    locked limits
+``views/``          LEF abstract, Liberty models and min-delay models at
+                    SS and FF, SDC by mode, pin order
+``doc/``            specification, interface, integration notes, review
+``runs/``           runs table and run records
+==================  ==================================================
+
+2 Views
+=======
+
+Each hand-off view is a make target of its own, as the following table
+shows. ``make views`` builds them all, and each builds the routed database
+first when it is missing or out of date.
+
+===============================  ====================================================
+View                             Command
+===============================  ====================================================
+GDS                              ``make build/views/thebe_tce.gds``
+LEF abstract                     ``make build/views/thebe_tce.lef``
+Liberty at SS, at FF             ``make build/views/thebe_tce_SS.lib``, ``_FF.lib``
+min-delay Liberty at SS, at FF   ``make build/views/thebe_tce_SS_min.lib``,
+                                 ``_FF_min.lib``
+scan-inserted netlist            ``make build/views/thebe_tce.v``
+scan chain description           ``make build/views/thebe_tce.scan``
+SPEF at SS, at FF                ``make build/views/thebe_tce_SS.spef``, ``_FF.spef``
+SDC of func, bist, shift         ``make build/views/thebe_tce_func.sdc`` and the
+                                 others by mode
+pin order                        ``make build/views/thebe_tce.pins``
+committed copies in ``views/``   ``make views-update``
+===============================  ====================================================
+
+The BIST and scan procedures are sections 8 and 9 of the integration notes.
+
+3 Sign-off
+==========
+
+The release run, run 008, ran the following on a fresh clone of commit
+cfba7c8, with an empty build folder and an empty HOME, on 8 threads:
+
+::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--release
+
+It rebuilt the block from synthesis to GDS and views and ran every check
+in 74.0 minutes. The sign-off command, under its release bars, ended with:
+
+::
+
+    SIGNOFF PASS thebe_tce: 31 passed; not applicable: frozen, antenna, levels
+
+Its ``rebuilt`` check found all nine committed views equal to the ones just
+built, and its ``record`` check found the 19 recorded figures equal to
+``runs/signoff.csv``. The project's own checks passed in the same run, as
+the following table shows.
+
+======================  ==========================================================
+Check                   Result
+======================  ==========================================================
+timing model, SS        1,629 figures of 600 ports agree, largest difference
+                        -6.51 ps (tolerance 12.32 ps)
+timing model, FF        1,629 figures of 600 ports agree, largest difference
+                        -6.29 ps (tolerance 11.41 ps)
+abstract                keep-out open below M5, M5 to M9 obstructed
+scan description        16 chains traced, equal to the stitching record
+floorplan               0 failing
+scan shift              16 of 16 chains on the final netlist
+four-state reset        5 of 5 control outputs known after reset
+code latency            5 cycles, limit 8
+macro corner estimate   no macro path fails
+======================  ==========================================================
+
+The run is recorded in ``runs/008_release.rst``. ``runs/signoff.csv`` holds
+its recorded figures, which are those of run 007.
+
+4 Targets
+=========
+
+The targets of the specification against the figures of run 008 are given
+in the following table.
+
+====================================  ========================  ============================
+Target                                Limit                     Run 008
+====================================  ========================  ============================
+throughput, L x cycles per block      at most 1,024             4 x 256 = 1,024
+BIST, start to done                   under 2,000 cycles        647
+bench on the final netlist            every run passes          11 of 11, four start states
+cells, buffers and ties aside         nearest 50,000            46,078
+utilization                           52%                       50.8% floorplan, 51.3%
+                                                                routed
+die area at 1.6:1                     at most 19,900 um2        19,894 um2
+placed setup WNS at SS                within -50 ps             -10.4 ps
+setup slack, every mode and corner    at least 0                +9.7 ps
+hold slack, every mode and corner     at least 0                +7.1 ps
+static IR drop per rail               at most 2.5%              0.93%
+SLVT share                            at most 25%               0.18%
+scan chains                           16, at most 800 flops     16, at most 500
+DRC and router markers                none beyond stock         0 and 0
+clock pin slew at TT                  at most 60 ps             31.0 ps
+code latency                          at most 8 cycles          5
+power at the workload                 none given                49.0 mW
+====================================  ========================  ============================
+
+5 Estimates
+===========
+
+The following figures rest on estimates, not on sign-off views.
+
+- The 14 macros have typical timing views only. Sign-off derates them by
+  10% at every corner. ``make macro-corners`` scales their arcs by the
+  kit's own flop instead and finds +48.3 ps of setup at SS and +21.3 ps of
+  hold at FF on the macro paths in func.
+- The macros' power is the specification's estimate (2.5 mW for each 64x64
+  bank, 1.5 mW for each 32x46 bank), so power and IR drop are estimates.
+- The workload's activity comes from a bench run without cell delays, so
+  glitch power is left out.
+
+6 Open items and weaknesses
+===========================
+
+signoff/pending is empty, and no target of the specification is missed.
+The following weaknesses are known and listed.
+
+- The timing models carry no on-chip variation. On the inputs their setup
+  and hold times are checks, which a chip's cell derate does not scale, so
+  the chip must add the difference given in section 4.2 of the integration
+  notes (up to 26.6 ps).
+- The worst hold slack inside the block is +7.1 ps at FF, on scan paths
+  between leaves of the clock tree. Ordering the chains by leaf would widen
+  it.
+- ``code_ready`` to ``occupancy[6]_reg`` is the tightest port path,
+  +32.9 ps at SS, because one wire crosses the die. The fix is in the RTL
+  and was not made.
+- Port slack on ``tile_ready`` (setup), ``code_ready`` (hold) and the
+  register outputs (setup) fell from run 006 to run 007 with the new
+  placement. All stay inside their budgets.
+- No ATPG was run. Scan capture at 100 MHz is covered by argument, not by
+  a constraint.
+- Three mutants survive the testbench. They are listed in the record of
+  run 003.

@@ -15,48 +15,51 @@ in [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout, cells coloured by unit](doc/layout.png)
 
-The picture of run 007 is drawn by `make pictures` from the routed database,
-with every standard cell coloured by its unit. Input buffers are in the west
-column pair, candidate banks in the middle, and the lanes and compare tree
-fill the east.
+The picture is drawn by `make pictures` from the routed database of run
+008, with every standard cell coloured by its unit. Input buffers are in the
+west column pair, candidate banks in the middle, and the lanes and compare
+tree fill the east.
 
 ## Status
 
-The block is **signed off**. Run 007 rebuilt it from synthesis with the
-pin order as a committed source, the outline fixed at its size at RTL
-freeze, and the input register change of commit 762b262, and `signoff run`
-ended with `SIGNOFF PASS thebe_tce: 30 passed`, its planted faults of the
-project's own checks and the pin view's comparison with the pin order
-included. The project's own checks (floorplan, SLVT share, scan shift,
-four-state reset, code latency) passed on the same database. The clean
-checkout run of commit ef1fc42 rebuilt the block in 60 minutes on 8
-threads with equal figures and passed the same 30 checks. Both runs are
-recorded in `runs/007_closure.rst`, and the figures in `runs/signoff.csv`.
-`signoff/pending` is empty.
+Release 1.0 is commit cfba7c8, tagged `v1.0`, and the block is **signed
+off**. The release run, run 008, ran `make signoff THREADS=8
+SIGNOFF_ARGS=--release` on a fresh clone of that commit with an empty build
+folder and an empty HOME. In 74.0 minutes on 8 threads it rebuilt the
+block from synthesis to GDS and views and ran every check, and `signoff run`
+ended with `SIGNOFF PASS thebe_tce: 31 passed` under the release bars, with every committed view equal to the one
+just built and every recorded figure equal to `runs/signoff.csv`. The
+project's own checks passed in the same run: the timing model check at SS
+and FF, the abstract and scan chain description, the floorplan check, scan
+shift, four-state reset, code latency and the macro corner estimate.
+`signoff/pending` is empty. The release notes are
+[doc/release.rst](doc/release.rst), the run record is
+`runs/008_release.rst`, and the chip team's reference is
+[doc/integration.rst](doc/integration.rst).
 
-The targets of the specification against the measured results are given in
-the following table. Each figure names its run in `runs/`.
+The targets of the specification against the measured results of run 008
+are given in the following table.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, L x cycles per block | at most 1,024 | 4 x 256 = 1,024 | bench `workload`, 007 |
-| Lanes | 4 to 8 | 4 | 001 |
-| BIST, start to done | under 2,000 cycles | 647 | bench `bist_*`, 007 |
-| Bench on the final netlist | every run passes | all 11 runs (`workload`, `bist_idle`, `bist_traffic`, `bist_stall`, `bist_corrupt`, `core_reset`, `reg_reset`, `both_resets`, `backpressure`, `ctrl`, `short`), each from four start states | gatesim, 007 |
-| Cells, buffers and ties aside | nearest 50,000 of L=4/8 | 46,078 (L=8: 65,622) | 001, 007 |
-| Utilization | 52% | 50.8% at the floorplan, 51.3% routed | 007 |
-| Outline | 1.6:1, die area at most 19,900 um2 | 177.12 x 112.32 um (19,894 um2), core 172.8 x 108.0 | 007 |
-| Placed setup WNS at SS | within -50 ps | -10.4 ps | 007 |
-| Setup slack, all modes and corners | at least 0 | +9.7 ps (func, SS) | 007 |
-| Hold slack, all modes and corners | at least 0 | +7.1 ps (FF) | 007 |
-| Static IR drop per rail | at most 2.5% | VDD 0.86%, VSS 0.93%, with the macro estimates | 007 |
-| Power at the workload | none given | 49.0 mW | 007 |
-| SLVT share | at most 25% | 0.18% | 007 |
-| Scan chains | 16, at most 800 flops | 16, 55 to 500, shift simulation 16 of 16 | 007 |
-| DRC and router markers | none beyond a stock block's | 0 and 0 | 007 |
-| Clock pin slew at TT | at most 60 ps | 31.0 ps | 007 |
-| Clock skew | no limit given | 35.0 ps | 007 |
-| Code latency | at most 8 cycles | 5 | `make code-latency`, 007 |
+| Target | Limit | Measured in run 008 |
+|---|---|---|
+| Throughput, L x cycles per block | at most 1,024 | 4 x 256 = 1,024 (bench `workload`) |
+| Lanes | 4 to 8 | 4 |
+| BIST, start to done | under 2,000 cycles | 647 (bench `bist_*`) |
+| Bench on the final netlist | every run passes | all 11 runs (`workload`, `bist_idle`, `bist_traffic`, `bist_stall`, `bist_corrupt`, `core_reset`, `reg_reset`, `both_resets`, `backpressure`, `ctrl`, `short`), each from four start states (gatesim) |
+| Cells, buffers and ties aside | nearest 50,000 of L=4/8 | 46,078 at L=4 |
+| Utilization | 52% | 50.8% at the floorplan, 51.3% routed |
+| Outline | 1.6:1, die area at most 19,900 um2 | 177.12 x 112.32 um (19,894 um2), core 172.8 x 108.0 |
+| Placed setup WNS at SS | within -50 ps | -10.4 ps |
+| Setup slack, all modes and corners | at least 0 | +9.7 ps (func, SS) |
+| Hold slack, all modes and corners | at least 0 | +7.1 ps (FF) |
+| Static IR drop per rail | at most 2.5% | VDD 0.86%, VSS 0.93%, with the macro estimates |
+| Power at the workload | none given | 49.0 mW |
+| SLVT share | at most 25% | 0.18% |
+| Scan chains | 16, at most 800 flops | 16, 55 to 500, shift simulation 16 of 16 |
+| DRC and router markers | none beyond a stock block's | 0 and 0 |
+| Clock pin slew at TT | at most 60 ps | 31.0 ps |
+| Clock skew | no limit given | 35.0 ps |
+| Code latency | at most 8 cycles | 5 (`make code-latency`) |
 
 ## Testing
 
