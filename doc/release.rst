@@ -7,12 +7,21 @@
 Thebe-TCE release 1.0
 ==========================
 
-Release 1.0 of Thebe-TCE is commit cfba7c8, tagged ``v1.0``. It is the
+Release 1.0 of Thebe-TCE is commit cfba7c8. It is the
 ETC2 T, H and planar block encoder of the specification, signed off as one
 flat ASAP7 block at 1.0 GHz with 14 register-file macros. The release run,
 run 008, rebuilt it from a fresh clone of that commit and ended in
 ``SIGNOFF PASS``. The commits after it add only this document and the run's
 record.
+
+Releases are named by their commit on main, which holds no tags. They
+are listed in the following table.
+
+=======  ========  ======  ==========================================
+Release  Commit    Run     Sign-off
+=======  ========  ======  ==========================================
+1.0      cfba7c8   008     ``SIGNOFF PASS thebe_tce: 31 passed``
+=======  ========  ======  ==========================================
 
 1 Contents
 ==========

@@ -22,8 +22,8 @@ tree fill the east.
 
 ## Status
 
-Release 1.0 is commit cfba7c8, tagged `v1.0`, and the block is **signed
-off**. The release run, run 008, ran `make signoff THREADS=8
+Release 1.0 is commit cfba7c8, and the block is **signed
+off**. Releases are named by their commit on main, which holds no tags. The release run, run 008, ran `make signoff THREADS=8
 SIGNOFF_ARGS=--release` on a fresh clone of that commit with an empty build
 folder and an empty HOME. In 74.0 minutes on 8 threads it rebuilt the
 block from synthesis to GDS and views and ran every check, and `signoff run`
@@ -49,7 +49,6 @@ are given in the following table.
 | Cells, buffers and ties aside | nearest 50,000 of L=4/8 | 46,078 at L=4 |
 | Utilization | 52% | 50.8% at the floorplan, 51.3% routed |
 | Outline | 1.6:1, die area at most 19,900 um2 | 177.12 x 112.32 um (19,894 um2), core 172.8 x 108.0 |
-| Placed setup WNS at SS | within -50 ps | -10.4 ps |
 | Setup slack, all modes and corners | at least 0 | +9.7 ps (func, SS) |
 | Hold slack, all modes and corners | at least 0 | +7.1 ps (FF) |
 | Static IR drop per rail | at most 2.5% | VDD 0.86%, VSS 0.93%, with the macro estimates |
@@ -60,6 +59,10 @@ are given in the following table.
 | Clock pin slew at TT | at most 60 ps | 31.0 ps |
 | Clock skew | no limit given | 35.0 ps |
 | Code latency | at most 8 cycles | 5 (`make code-latency`) |
+
+The plan also sets a flow checkpoint that is not a target of the
+specification: setup WNS at SS within -50 ps after placement. Run 008 placed
+at -10.4 ps.
 
 ## Testing
 
