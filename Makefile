@@ -23,8 +23,20 @@ RTL_FILES    ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),rtl/tce_pkg.sv $(filter-out
 PKG_LANES    := $(shell sed -n 's/^ *localparam int LANES *= *\([0-9]*\);.*/\1/p' rtl/tce_pkg.sv)
 LANES        ?= $(PKG_LANES)
 
-# A trial lane count synthesizes a copy of the RTL with the package edited
-ifeq ($(LANES),$(PKG_LANES))
+# A functional ECO (ECO=eco1) builds from a copy of the sources with its
+# patch applied, on the routed database of the release it changes. A trial
+# lane count synthesizes a copy of the RTL with the package edited.
+ECO          ?=
+ECO_PATCH    := eco/hold.patch
+ECO_BENCH    := tb/tce_tb.sv
+
+ifneq ($(ECO),)
+VARIANT      := $(DESIGN)_$(ECO)
+ECO_SRC      := build/$(VARIANT)/src
+ECO_PATCHED  := $(ECO_SRC)/patched
+RTL_FILES    := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+SYNTH_RTL    := $(RTL_FILES)
+else ifeq ($(LANES),$(PKG_LANES))
 VARIANT      := $(DESIGN)
 SYNTH_RTL    := $(RTL_FILES)
 else
@@ -82,16 +94,38 @@ $(KIT)/.unpacked:
 	@touch $@
 
 # ============================================================================
+# ECO sources
+# ============================================================================
+
+# The patched copy is made again whenever the sources or the patch change
+ifneq ($(ECO),)
+.PHONY: eco-sources
+eco-sources: $(ECO_PATCHED)
+
+$(ECO_SRC)/patch.sig: FORCE
+	$(call sign,$(DESIGN_FILES) $(ECO_BENCH) $(ECO_PATCH),)
+
+$(ECO_PATCHED): $(ECO_SRC)/patch.sig
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	@for file in $(DESIGN_FILES) $(ECO_BENCH); do mkdir -p $(ECO_SRC)/$$(dirname $$file); cp $$file $(ECO_SRC)/$$file; done
+	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_SRC)/patch.log \
+	  || { cat $(ECO_SRC)/patch.log; exit 1; }
+	@touch $@
+
+$(RTL_FILES): $(ECO_PATCHED)
+endif
+
+# ============================================================================
 # Synthesis
 # ============================================================================
 
 synth: $(OUT)/1_synth.v
 
-$(OUT)/1_synth.sig: FORCE
+$(OUT)/1_synth.sig: FORCE $(ECO_PATCHED)
 	$(call sign,$(RTL_FILES) $(SETTINGS) flow/synth.tcl,lanes=$(LANES) rtl=$(RTL_FILES))
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.sig | $(KIT)/.unpacked
-ifneq ($(VARIANT),$(DESIGN))
+ifneq ($(LANES),$(PKG_LANES))
 	@mkdir -p $(OUT)/rtl
 	@for file in $(RTL_FILES); do mkdir -p $(OUT)/$$(dirname $$file); cp $$file $(OUT)/$$file; done
 	@sed -i 's/^\( *localparam int LANES *= *\)[0-9]*;/\1$(LANES);/' $(OUT)/rtl/tce_pkg.sv
@@ -222,18 +256,24 @@ SIGNOFF      ?= signoff
 # Sign-off
 # ============================================================================
 
-# Every level is rebuilt to GDS and views, then judged by the sign-off command
-# and the project's own checks of what it does not measure
+# Release 1.0 is rebuilt to GDS and views, then the release 1.1 ECO on its
+# routed database. Each is judged by the sign-off command with its own
+# configuration and by the project's own checks of what it does not measure.
 SIGNOFF_ARGS ?=
+ECOS         := eco1
 
-signoff: gds views
-	$(SIGNOFF) run signoff/thebe_tce.toml -j $(THREADS) $(SIGNOFF_ARGS)
+signoff:
+	$(MAKE) signoff-level THREADS=$(THREADS)
+	@for eco in $(ECOS); do $(MAKE) signoff-level ECO=$$eco THREADS=$(THREADS) || exit 1; done
+
+signoff-level: gds views
+	$(SIGNOFF) run signoff/$(VARIANT).toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) model-check THREADS=$(THREADS)
 	$(MAKE) check-floorplan CHECK_ODB=$(OUT)/6_final.odb THREADS=$(THREADS)
 	$(MAKE) scan-sim xreset-sim code-latency THREADS=$(THREADS)
 	$(MAKE) -j2 macro-corners THREADS=$(THREADS)
 
-.PHONY: signoff
+.PHONY: signoff signoff-level
 
 -include flow/sim.mk
 -include flow/estimate.mk
@@ -250,7 +290,9 @@ CI_OUT       := build/ci
 # check, the pin order, the four-state reset simulation and the code latency,
 # each with its failing case, the failing case of the macro corner estimate,
 # and the abstract check on the committed abstract with its failing case.
-# Each step stops the run on failure.
+# Then the same on the release 1.1 sources: bench, coverage and mutants,
+# four-state reset, code latency and the committed 1.1 abstract. Each step
+# stops the run on failure.
 ci:
 	@mkdir -p $(CI_OUT)
 	python3 model/test_model.py
@@ -262,6 +304,10 @@ ci:
 	$(MAKE) code-latency code-latency-fails
 	$(MAKE) macro-corners-fails THREADS=$(THREADS)
 	$(MAKE) abstract-check-fails ABSTRACT=views/$(DESIGN).lef ABSTRACT_CASES=$(CI_OUT)
-	@echo "ci: 11 passed, 0 failed"
+	$(MAKE) ECO=eco1 eco-sources
+	$(SIGNOFF) run signoff/thebe_tce_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_function -j $(THREADS)
+	$(MAKE) ECO=eco1 xreset-sim code-latency
+	$(MAKE) ECO=eco1 abstract-check-fails ABSTRACT=views/eco1/$(DESIGN).lef ABSTRACT_CASES=$(CI_OUT)/eco1
+	@echo "ci: 15 passed, 0 failed"
 
 .PHONY: ci

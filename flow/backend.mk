@@ -4,7 +4,8 @@
 # ============================================================================
 
 KLAYOUT      ?= klayout
-VIEWS        := build/views
+VIEWS        := build/views$(if $(ECO),_$(ECO))
+COMMITTED    := views$(if $(ECO),/$(ECO))
 
 .PHONY: cts route eco finish gds views
 
@@ -14,7 +15,11 @@ VIEWS        := build/views
 
 $(eval $(call stage,5_1_cts,cts,4_place.odb,$(SDC_FILES)))
 $(eval $(call stage,5_2_route,route,5_1_cts.odb,$(SDC_FILES)))
+ifeq ($(ECO),)
 $(eval $(call stage,5_3_eco,eco,5_2_route.odb,flow/extract.tcl $(SDC_FILES)))
+else
+include flow/$(ECO).mk
+endif
 $(eval $(call stage,6_final,finish,5_3_eco.odb,$(SDC_FILES)))
 
 cts: $(OUT)/5_1_cts.odb
@@ -47,7 +52,7 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
               $(foreach corner,SS FF,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
               $(foreach mode,func bist shift,$(VIEWS)/$(DESIGN)_$(mode).sdc) \
               $(VIEWS)/$(DESIGN).scan
-SCAN_RECORD := $(OUT)/4_place.scan
+SCAN_RECORD := $(OUT)/$(if $(ECO),5_3_eco,4_place).scan
 
 .PHONY: views-update scan-description-fails abstract-check-fails
 
@@ -87,8 +92,8 @@ COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,SS FF,$(DESIGN)_$(corner).lib 
                    $(foreach mode,func bist shift,$(DESIGN)_$(mode).sdc)
 
 views-update: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(COMMITTED)
+	cp $^ $(COMMITTED)/
 
 # The scan description must fail on a stitching record with two neighbouring
 # flops of one chain swapped, on that chain alone

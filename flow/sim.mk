@@ -5,7 +5,7 @@
 
 SIM_OUT      := $(OUT)/sim
 CELL_MODELS  ?= $(PLATFORM_DIR)/verilog/stdcell
-SCAN_CHAINS  ?= $(OUT)/4_place.scan
+SCAN_CHAINS  ?= $(SCAN_RECORD)
 SCAN_NETLIST ?= $(if $(wildcard $(OUT)/6_final.v),$(OUT)/6_final.v,$(SIM_OUT)/4_place.v)
 CUT_CHAIN    ?= 7
 
@@ -42,7 +42,7 @@ scan-sim-fails: $(SCAN_NETLIST)
 # Four-state reset
 # ============================================================================
 
-xreset-sim:
+xreset-sim: $(RTL_FILES)
 	CELL_MODELS=$(CELL_MODELS) scripts/xreset_sim.sh $(SIM_OUT)/xreset $(RTL_FILES)
 
 # The bench must fail on a scratch copy of the RTL whose packer no longer
@@ -69,7 +69,7 @@ xreset-sim-fails:
 
 LATENCY_LIMIT ?= 8
 
-code-latency:
+code-latency: $(RTL_FILES)
 	LATENCY_LIMIT=$(LATENCY_LIMIT) CELL_MODELS=$(CELL_MODELS) scripts/code_latency.sh $(SIM_OUT)/latency $(RTL_FILES)
 
 # The check must fail on a scratch copy of the RTL whose packer loads the

@@ -20,6 +20,10 @@ congestion_data = globals()["congestion_data"]
 flops_file = globals()["flops"]
 out_dir = globals()["out_dir"]
 
+# With -rd eco_cells=..., the cell list of an ECO, whose cells are marked in
+# a picture of their own
+eco_cells = globals().get("eco_cells", "")
+
 picture_width = 1300
 
 # ============================================================================
@@ -610,6 +614,58 @@ def draw_clock_tree(picture, tree, edges, path):
 
 
 # ============================================================================
+# ECO cells
+# ============================================================================
+
+eco_kinds = [
+    ("flop", "#1f4e9a", "new flop"),
+    ("gate", "#d62728", "new gates"),
+    ("buffer", "#ff7f0e", "hold buffers"),
+    ("removed", "#000000", "removed gates"),
+]
+
+
+def draw_eco(picture, path):
+    if not os.path.isfile(eco_cells):
+        fail(f"missing {eco_cells}")
+    marks = collections.defaultdict(list)
+    with open(eco_cells) as file:
+        header = file.readline().split()
+        if header != ["change", "cell", "master", "x_um", "y_um"]:
+            fail(f"{eco_cells}: no column header")
+        for line in file:
+            change, name, master, x, y = line.split()
+            if "FILLER" in master:
+                continue
+            if change == "removed":
+                kind = "removed"
+            elif master.startswith("SDF"):
+                kind = "flop"
+            elif master.startswith("BUF"):
+                kind = "buffer"
+            else:
+                kind = "gate"
+            marks[kind].append(pya.DPoint(float(x), float(y)))
+
+    canvas = Canvas()
+    cells = canvas.layer("#d8d8d8")
+    cells.insert(merged(box for master, box in picture["cells"].values() if "FILLER" not in master))
+    draw_outline(canvas, picture, "#202020")
+
+    # Cells are a few hundred nanometres wide, so each is drawn as a 2.4 um mark
+    entries = []
+    for kind, colour, label in eco_kinds:
+        shapes = canvas.layer(colour, colour, 0, 2)
+        for point in marks[kind]:
+            shapes.insert(pya.DBox(point.x - 1.2, point.y - 1.2, point.x + 1.2, point.y + 1.2))
+        entries.append((colour, f"{label} ({len(marks[kind])})", 0, None))
+        print(f"[INFO] ECO {label}: {len(marks[kind])}")
+    entries.append(("#d8d8d8", "start cells", 0, None))
+    rows = legend_columns(canvas, picture, entries, "ECO cells, each drawn as a 2.4 um mark", 3)
+    canvas.save(path, legend_box(picture["die"], rows))
+
+
+# ============================================================================
 # Pictures
 # ============================================================================
 
@@ -621,3 +677,5 @@ tree, edges = clock_trees(routed)
 draw_layout(routed, tree, os.path.join(out_dir, "layout.png"))
 draw_clock_tree(routed, tree, edges, os.path.join(out_dir, "clock_tree.png"))
 draw_congestion(read_common(congestion_data), os.path.join(out_dir, "congestion.png"))
+if eco_cells:
+    draw_eco(routed, os.path.join(out_dir, "eco.png"))

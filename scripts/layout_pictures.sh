@@ -10,6 +10,7 @@ routed_odb=$1
 placed_odb=$2
 flops=$3
 out_dir=$4
+eco_cells=${5:-}
 
 # Settings of the flow, as the Makefile exports them
 export RESULT_DIR=${RESULT_DIR:-$(dirname "$routed_odb")}
@@ -45,15 +46,18 @@ PICTURES_MODE=congestion PICTURES_ODB=$placed_odb PICTURES_DATA=$out_dir/congest
 # Pictures
 # ============================================================================
 
-rm -f "$out_dir"/{layout,congestion,clock_tree}.png
+rm -f "$out_dir"/{layout,congestion,clock_tree,eco}.png
 $klayout -zz -r scripts/layout_pictures.py \
   -rd layout_data="$out_dir/layout.dat" \
   -rd congestion_data="$out_dir/congestion.dat" \
   -rd flops="$flops" \
-  -rd out_dir="$out_dir" > "$out_dir/pictures.log" 2>&1 \
+  -rd out_dir="$out_dir" \
+  -rd eco_cells="$eco_cells" > "$out_dir/pictures.log" 2>&1 \
   || { tail -20 "$out_dir/pictures.log"; fail "drawing"; }
 grep -E '^\[(INFO|WARNING)\]' "$out_dir/pictures.log"
 
-for picture in layout congestion clock_tree; do
+pictures="layout congestion clock_tree"
+[[ -n $eco_cells ]] && pictures="$pictures eco"
+for picture in $pictures; do
   [[ -s $out_dir/$picture.png ]] || fail "no $out_dir/$picture.png"
 done

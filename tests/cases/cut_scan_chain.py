@@ -7,6 +7,7 @@ import re
 import sys
 
 netlist, chain_file, chain, out = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
+named = sys.argv[5] if len(sys.argv) > 5 else None
 
 # ============================================================================
 # Chain order
@@ -38,9 +39,13 @@ def instance(name):
         sys.exit(f"cut_scan_chain: no scan flop {name} in {netlist}")
     return match
 
-# The flop after the middle one takes the middle one's scan input, so the
-# chain loses one flop and one inversion
+# The flop after the middle one, or after the named one, takes its scan
+# input, so the chain loses one flop and one inversion
 middle = len(flops) // 2
+if named is not None:
+    if named not in flops[:-1]:
+        sys.exit(f"cut_scan_chain: {named} is not ahead of another flop in chain {chain}")
+    middle = flops.index(named)
 bypassed = instance(flops[middle])
 following = instance(flops[middle + 1])
 scan_input = re.search(r"\.SI\(([^()]*)\)", bypassed.group(0)).group(1)
