@@ -80,3 +80,49 @@ The cases of the second review are listed in the following table.
     the edge detector, and the still-high pin starts              are outside the core reset and keep sampling,
     BIST again after the reset.                                   so only a new rise at the pin starts a run.
 ==  ==================================================  ========  ================================================  ==============================
+
+4 Release 1.1 review
+====================
+
+The plan of release 1.1, which adds the HOLD register by a functional ECO
+on the routed database of release 1.0, was reviewed in the same way by one
+reviewer. It was read against the released documents, RTL, constraints and
+sign-off configuration. The five faults shown and one further case are
+listed in the following table.
+
+==  ==================================================  ========  ================================================  ==========================================
+#   Failing case                                        Severity  Fix                                               Covered by
+==  ==================================================  ========  ================================================  ==========================================
+15  Gating ``tile_ready`` by HOLD makes the accept      high      One AND gate, fed by the HOLD flop, sits on the   ECO sign-off timing in every mode and
+    logic, the occupancy and input-valid registers                existing ready net ahead of its fanout. Every     corner (``slack``), with the
+    and the ``tile_ready`` cone changed cones. Copied             other cone stays as built, and one setup and      ``tile_ready``, ``tile_valid`` and
+    unbuffered from the synthesis netlist, they lose              hold repair round at SS and FF covers the         ``code_ready`` path slack before and
+    the repair behind +32.9 ps on ``code_ready`` to               changed nets only.                                after in the run record of the release
+    ``occupancy[6]``, +144.7 ps on ``tile_valid`` to                                                                1.1 ECO
+    occupancy and +91.4 ps on ``tile_ready`` at SS.
+16  The ECO removes gates left without a load, but      medium    The ECO script lists every cell that it adds or   ``frozen`` in the ECO's sign-off, with the
+    the frozen table keeps placement and excepts only             removes, and the ECO's configuration excepts      removed cells excepted from placement
+    the new flop from the clock tree check, so the                each removed cell from the placement check,
+    placement check fails on every removed cell.                  with its reason.
+17  HOLD as CTRL bit 8 makes ``reg_wdata[8]`` read.     medium    HOLD is bit 0 of a new register at 0x0014.        timing model check on the ECO's views,
+    The release 1.1 timing model then times a port                Address bits 15:2 and ``reg_wdata[0]`` are read   ``structure`` check (unread inputs
+    that the model check lists as having no arc, and              in release 1.0 already, so no port gains or       unchanged)
+    the unread-input allowance and the integration                loses an arc.
+    notes no longer hold.
+18  HOLD cleared and new CTRL fields written in one     medium    HOLD is set, BUSY is polled to 0, CTRL is         ``hold``
+    access. The core performs it at edge W and                    written and HOLD is cleared. Tiles accepted
+    ``tile_ready`` rises at W+1, 9 to 13 ns before                before the first write's ``reg_ack`` use the old
+    ``reg_ack``. With ``tile_valid`` high, 9 to 13                setting, none is accepted until the core
+    tiles take the new setting in that gap, so the                performs the last write, and tiles accepted
+    boundary falls at an edge that the ports do not               after the last write's ``reg_req`` rises use the
+    show.                                                         new one.
+19  Chains 0 to 13 hold 500 flops and the shift         low       The HOLD flop is on ``core_clk`` and joins chain  scan shift simulation of all 16 chains on
+    procedure gives 500 clocks, so the HOLD flop on               14, which grows from 497 to 498 flops. No         the ECO netlist, scan chain description
+    one of them leaves that chain one bit out of                  ``reg_clk`` flop is added. The chain table of     view
+    place. A new ``reg_clk`` flop would also change               the integration notes takes the new length.
+    chain 15's length and output polarity.
+20  Release 1.0 never required CTRL bits 31:7 to be     low       HOLD is at 0x0014, which release 1.0 leaves       ``hold``
+    written as 0. With HOLD as a CTRL bit, a driver               unmapped and its software never writes. CTRL
+    that writes 0xFFFFFFFF sets it, and                           bits 31:7 keep no function.
+    ``tile_ready`` stays low until a core reset.
+==  ==================================================  ========  ================================================  ==========================================

@@ -7,6 +7,15 @@
 Thebe-TCE interface
 ==========================
 
+Thebe-TCE takes 4x4 RGB888 tiles on a valid and ready link and returns one
+64-bit ETC2 code per tile, in order, on a second link. A register port on its
+own clock sets the encoding and reads the status. This document describes
+release 1.1, which adds the HOLD register and no port. HOLD stops tile input,
+so that software can drain the block and change the settings between two
+known tiles. Paragraphs that apply from release 1.1 begin with "Release 1.1",
+and table rows that it adds or changes end with (1.1). Release 1.0 software
+never writes 0x0014, so it sees release 1.0 behaviour.
+
 1 Ports
 =======
 
@@ -59,6 +68,13 @@ has a free entry, the core is out of reset and BIST is idle. The buffer holds
 64 tiles, from acceptance until the tile's code is accepted at the output,
 so a burst of 64 tiles is accepted behind a stalled output.
 
+Release 1.1. ``tile_ready`` also requires HOLD to be 0. The core performs a
+HOLD write at one edge of ``core_clk``. A tile transferred at that edge is
+accepted. When the write sets HOLD, ``tile_ready`` is low from the next edge
+on, so no tile is accepted once ``reg_ack`` of the write has risen. When the
+write clears HOLD, the first tile can be transferred at the next edge. Tiles
+already accepted are encoded and leave as usual.
+
 3 Code output
 =============
 
@@ -90,9 +106,10 @@ and falls two register cycles after it.
 ----------------
 
 The registers are listed in the following table. Addresses are byte
-addresses of 32-bit registers. A read of an unmapped address returns 0, and
-a write to an unmapped address or to a read-only register is acknowledged
-and has no effect. Address bits 1:0 are ignored.
+addresses of 32-bit registers. Every address from 0x0018 up is unmapped
+(from 0x0014 up in release 1.0). A read of an unmapped address returns 0,
+and a write to an unmapped address or to a read-only register is
+acknowledged and has no effect. Address bits 1:0 are ignored.
 
 ========  ===========  ======  ============  =================================
 Address   Name         Type    Reset         Contents
@@ -102,6 +119,7 @@ Address   Name         Type    Reset         Contents
 0x0008    STATUS       RO      0x00000000    occupancy, busy, discard count
 0x000C    BLOCKS       RO      0x00000000    codes accepted at the output
 0x0010    BIST         RO      0x00000000    BIST done, fail, per-macro fail
+0x0014    HOLD         RW      0x00000000    tile input hold (1.1)
 ========  ===========  ======  ============  =================================
 
 The CTRL fields are listed in the following table.
@@ -115,8 +133,10 @@ Bits    Field       Function
 6:4     COUNT       candidates per mode, 1 to 4
 ======  ==========  ======================================================
 
-A COUNT of 0 is stored as 1 and a COUNT above 4 is stored as 4. The other bits
-read as 0.
+A COUNT of 0 is stored as 1 and a COUNT above 4 is stored as 4. Bits 3 and
+31:7 read as 0 and have no function. A write of 0xFFFFFFFF therefore stores
+0x00000047. HOLD is not a CTRL bit, so in release 1.1 such a write leaves
+HOLD as it was.
 
 The STATUS fields are listed in the following table.
 
@@ -130,7 +150,9 @@ Bits     Field        Function
 =======  ===========  ===========================================================
 
 BLOCKS counts codes accepted at the output, one core cycle after each
-transfer, wrapping at 2^32.
+transfer, wrapping at 2^32. BUSY is 0 once the code of every accepted tile
+has been accepted at the output, or the tile has been discarded by a BIST
+start.
 
 The BIST fields are listed in the following table. Bits 2 to 7 of
 MACRO_FAIL are the input buffer banks 0 to 5, which hold tile bits 64b+63 to
@@ -144,6 +166,17 @@ Bits     Field        Function
 15:2     MACRO_FAIL   one fail flag per macro
 =======  ===========  ====================================================
 
+Release 1.1. The HOLD fields are listed in the following table. A core reset
+clears HOLD, and a register reset leaves it as it is.
+
+=======  ===========  ====================================================
+Bits     Field        Function
+=======  ===========  ====================================================
+0        HOLD         while 1, ``tile_ready`` is low and no tile is
+                      accepted (1.1)
+31:1     none         read as 0, ignored on writes (1.1)
+=======  ===========  ====================================================
+
 4.3 Crossing
 ------------
 
@@ -153,42 +186,95 @@ is high. The acknowledge returns through a two-flop synchronizer, and the read
 data is held in core flops from the access until the handshake returns to
 idle.
 
+4.4 Setting changes
+-------------------
+
+A CTRL write alone changes the settings at a point that the ports do not
+show exactly, because tiles accepted before its ``reg_ack`` and not yet
+started may use either setting (section 5).
+
+Release 1.1. The following drain sequence puts the change between two known
+tiles:
+
+1. Write HOLD to 1.
+2. Read STATUS until BUSY is 0.
+3. Write CTRL.
+4. Write HOLD to 0.
+
+Tiles accepted before ``reg_ack`` of the first write rises use the old
+setting. No tile is accepted from then until the core performs the last
+write. Tiles accepted after ``reg_req`` of the last write rises use the new
+setting. Step 2 waits for the output as well as the input buffer, so it
+lasts as long as ``code_ready`` holds back the last code.
+
 5 Requests that meet
 ====================
 
 The outcome wherever two requests can meet on one address or resource is
 given in the following table.
 
-=============================================  =================================================
-Case                                           Outcome
-=============================================  =================================================
-CTRL write while blocks are in flight          A block uses the setting current when the
-                                               cluster generator starts it. Tiles accepted after
-                                               ``reg_ack`` rises use the new setting, tiles
-                                               accepted earlier and not yet started may use
-                                               either, and each block uses exactly one.
-Two CTRL writes in a row                       The second overwrites the first. The same rule
-                                               applies to each.
-``bist_start`` during tile traffic             Tiles before their last accumulate are discarded
-                                               and counted in DISCARDED. Every accepted tile
-                                               either yields its code or is counted, once. Codes
-                                               that do appear are correct and in order.
-``bist_start`` with a code held                The code stays in the output register until
-                                               accepted, and is not counted as discarded.
-``bist_start`` during a BIST run               Ignored.
-Register read of BIST during a run             DONE and FAIL read 0 until the run ends.
-``tile_valid`` while ``tile_ready`` is low      No transfer. The tile stays offered.
-``code_ready`` low                             The code is held. The buffer fills and
-                                               ``tile_ready`` falls after 64 tiles.
-Core reset during a register transfer          A transfer that the core performed completes with
-                                               its data. One not yet performed is performed after
-                                               the reset ends, on the reset register values.
-Register reset during a transfer               The transfer is abandoned. A write that the core
-                                               had performed stays performed.
-Core reset with ``bist_start`` held high       BIST stops and does not restart after the reset.
-                                               Only a new rise at the pin starts a run.
-Tile offered in the first cycle after          Accepted once ``tile_ready`` rises, four core
-``core_rst_n`` rises                           cycles after the pin.
-Register request in the first cycle after      Performed normally once the previous
-either reset ends                              handshake has returned to idle.
-=============================================  =================================================
+====================================================  =================================================
+Case                                                  Outcome
+====================================================  =================================================
+CTRL write while blocks are in flight                 A block uses the setting current when the
+                                                      cluster generator starts it. Tiles accepted after
+                                                      ``reg_ack`` rises use the new setting, tiles
+                                                      accepted earlier and not yet started may use
+                                                      either, and each block uses exactly one. The
+                                                      drain sequence of section 4.4 makes the change
+                                                      exact (1.1).
+Two CTRL writes in a row                              The second overwrites the first. The same rule
+                                                      applies to each.
+CTRL written with 0xFFFFFFFF (1.1)                    CTRL stores 0x00000047. HOLD keeps its value, so
+                                                      tiles are still accepted.
+HOLD set at the edge of a tile transfer (1.1)         The tile transferred at the edge where the core
+                                                      performs the write is accepted. ``tile_ready`` is
+                                                      low from the next edge, so no tile is accepted
+                                                      once ``reg_ack`` of the write has risen.
+HOLD set with the input buffer full (1.1)             ``tile_ready`` stays low as entries are freed.
+                                                      The buffered tiles are encoded and leave as
+                                                      usual, and BUSY falls when the last code is
+                                                      accepted.
+HOLD set with ``code_ready`` low (1.1)                The codes are held and no tile is discarded. BUSY
+                                                      stays 1 until the last code is accepted.
+Two HOLD writes in a row (1.1)                        The second overwrites the first. Each takes
+                                                      effect at the edge where the core performs it.
+Tile in the first cycle after HOLD clears (1.1)       The tile is not accepted at the edge where the
+                                                      core performs the write. It is accepted at the
+                                                      next edge, before ``reg_ack`` of the write rises,
+                                                      when the buffer has a free entry and BIST is
+                                                      idle. After a drain it uses the new setting.
+``bist_start`` during tile traffic                    Tiles before their last accumulate are discarded
+                                                      and counted in DISCARDED. Every accepted tile
+                                                      either yields its code or is counted, once. Codes
+                                                      that do appear are correct and in order.
+``bist_start`` with a code held                       The code stays in the output register until
+                                                      accepted, and is not counted as discarded.
+``bist_start`` during a BIST run                      Ignored.
+``bist_start`` and HOLD at 1, in either order (1.1)   The run is as in release 1.0, and its discarded
+                                                      tiles are counted in DISCARDED. After the run
+                                                      ``tile_ready`` stays low while HOLD is 1. A HOLD
+                                                      write during the run is performed.
+Register read of BIST during a run                    DONE and FAIL read 0 until the run ends.
+``tile_valid`` while ``tile_ready`` is low            No transfer. The tile stays offered.
+``code_ready`` low                                    The code is held. The buffer fills and
+                                                      ``tile_ready`` falls after 64 tiles.
+Core reset during a register transfer                 A transfer that the core performed completes with
+                                                      its data. One not yet performed is performed after
+                                                      the reset ends, on the reset register values.
+Core reset with HOLD at 1 (1.1)                       HOLD returns to 0 with the other registers, and
+                                                      ``tile_ready`` returns after the reset as in
+                                                      release 1.0. A HOLD write that the core has not
+                                                      performed when the reset starts is performed
+                                                      after it ends.
+Register reset during a transfer                      The transfer is abandoned. A write that the core
+                                                      had performed stays performed.
+Register reset with HOLD at 1 (1.1)                   HOLD stays 1, and ``tile_ready`` stays low until
+                                                      HOLD is written 0 or the core is reset.
+Core reset with ``bist_start`` held high              BIST stops and does not restart after the reset.
+                                                      Only a new rise at the pin starts a run.
+Tile in the first cycle after ``core_rst_n`` rises    Accepted once ``tile_ready`` rises, four core
+                                                      cycles after the pin.
+Register request in the first cycle after a reset     Performed normally once the previous
+                                                      handshake has returned to idle.
+====================================================  =================================================

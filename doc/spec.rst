@@ -29,6 +29,13 @@ and ties aside) lies nearest the planned 50,000. The L=8 netlist had 65,648.
 A block therefore takes 256 cycles, and two encoders per cluster, or L=8 in a
 larger outline, would be needed for 1080p60.
 
+Release 1.1 adds one register, HOLD, with which software stops tile input,
+drains the block and changes the candidate settings between two known tiles.
+It is made as a functional ECO on the routed database of release 1.0
+(section 16). Paragraphs that apply from release 1.1 begin with "Release
+1.1", and table rows that it adds or changes end with (1.1). Release 1.0
+software never writes the HOLD address, so it sees release 1.0 behaviour.
+
 2 Pipeline and units
 ====================
 
@@ -42,7 +49,7 @@ Module                 Function
 ``thebe_tce``          top level, wiring only
 ``tce_pkg``            L, distance table, widths, register map
 ``tce_ingress``        input register, write pointer, tag FIFO, occupancy,
-                       read arbitration, ``tile_ready``
+                       read arbitration, ``tile_ready``, HOLD gate (1.1)
 ``tce_tile_buffer``    six 64x64 macro wrappers, one tile per address
 ``tce_cluster``        two-group splits, centroids, RGB444 candidates, rank
 ``tce_cand_banks``     eight 32x46 macro wrappers, one per candidate slot
@@ -54,7 +61,7 @@ Module                 Function
 ``tce_planar``         least-squares fit, RGB676 rounding, planar error
 ``tce_packer``         ETC2 bit packing, output register
 ``tce_reg_if``         register port on ``reg_clk``, crossing to the core
-``tce_csr``            control and status registers
+``tce_csr``            control and status registers, HOLD flop (1.1)
 ``tce_bist``           March C- controller for all 14 macros
 ``tce_sram_64x64``     macro wrapper: BIST mux, read register, BIST compare
 ``tce_sram_32x46``     macro wrapper: BIST mux, read register, BIST compare
@@ -108,7 +115,17 @@ passes the gates of section 10.2.
 The settings of a block are the three mode enables and the candidate count.
 They are sampled from CTRL once, when the cluster generator starts the block,
 and travel with it to the search stage and the packer. One block therefore
-never sees two settings.
+never sees two settings. A CTRL write alone cannot be tied to a tile at the
+ports, because a tile accepted before the write and not yet started may take
+either setting.
+
+Release 1.1. The drain sequence ties the change to a known tile. Software
+writes HOLD to 1, reads STATUS until BUSY is 0, writes CTRL and writes HOLD
+to 0. BUSY reads 0 only when every accepted tile has left as a code or been
+discarded by a BIST start, so no block is left to start after the CTRL
+write. No tile enters until the core performs the last write, which follows
+the CTRL write, so every later block takes the new setting. The boundary at
+the ports is given in section 4.4 of the interface document.
 
 5 Cluster generation
 ====================
@@ -438,6 +455,15 @@ is accepted at the port. The 64 entries therefore bound every tile from its
 acceptance to its code. ``tile_ready`` is high when a free entry exists, the
 core is out of reset and BIST is idle.
 
+Release 1.1. ``tile_ready`` also requires HOLD to be 0. The HOLD flop feeds
+one AND gate on the ready net, ahead of its fanout to the port and to the
+accept logic, so that both see the same value. The core performs a HOLD
+write at one edge. A tile transferred at that edge is accepted, because the
+flop still holds the old value there. From the next edge on, ``tile_ready``
+is low, so no tile is accepted once ``reg_ack`` of the write has risen.
+Tiles already accepted are encoded and leave as usual. When a write clears
+HOLD, the first tile can be accepted at the next edge.
+
 11 Clocks, resets and modes
 ===========================
 
@@ -485,6 +511,11 @@ reset starts a BIST run.
 A register reset alone abandons any transfer. ``reg_ack`` is low during it,
 and a write that the core had already performed stays performed.
 
+Release 1.1. A core reset clears HOLD with the other control registers. A
+register reset leaves HOLD as it is, because HOLD is in the core domain.
+After a register reset with HOLD at 1, ``tile_ready`` stays low until HOLD
+is written 0 or the core is reset.
+
 A reset reaches the logic at the third edge of its clock after the pin
 falls, and releases it at the fourth edge after the pin rises. The minimum
 length of each reset is 32 ns, which covers 32 core cycles, 8 register cycles
@@ -528,6 +559,10 @@ register. The buffers are then empty and ``tile_ready`` returns. A run takes
 cycles allowed from ``bist_start`` to ``bist_done``. A rise of ``bist_start``
 during a run is ignored.
 
+Release 1.1. A BIST run during HOLD runs as in release 1.0. After it,
+``tile_ready`` stays low while HOLD is 1. A HOLD write during the run is
+performed and acts on ``tile_ready`` once the run has ended.
+
 13 Scan
 =======
 
@@ -536,6 +571,11 @@ are on ``core_clk`` and chain 15 on ``reg_clk``, so no chain crosses a clock
 and no lockup latch is needed. Synchronizer and reset-synchronizer flops stay
 out of the chains. Flops are swapped to scan flops after floorplanning and
 stitched by location.
+
+Release 1.1. The HOLD flop is a scan flop on ``core_clk`` and joins chain
+14, which grows from 497 to 498 flops. Chains 0 to 13 keep their 500 flops,
+so the shift procedure of 500 clocks stands. No ``reg_clk`` flop is added,
+so chain 15 keeps its length and output polarity.
 
 14 Floorplan
 ============
@@ -650,3 +690,61 @@ BIST                   under 2,000 cycles from start to done
 macro hold             58 ps at FF, one to five buffers per input
 throughput             1,024/L cycles per block, sustained
 =====================  =================================================
+
+16 Release 1.1 ECO
+==================
+
+Release 1.1 is made as a functional ECO on the routed database of release
+1.0. The RTL, constraints and scripts of release 1.0 stay as they are, so
+that make still rebuilds that database.
+
+16.1 Logic
+----------
+
+The logic change is listed in the following table.
+
+=============================  ==================================================
+Place                          Change
+=============================  ==================================================
+west, beside the ready gate    HOLD flop on ``core_clk``, loaded by a HOLD
+                               write and cleared by the core reset (1.1)
+west, ingress                  one AND gate on the existing ready net, fed by
+                               the HOLD flop, ahead of its fanout to the port
+                               and the accept logic (1.1)
+south, register read mux       decode of 0x0014 and its term in bit 0 of the
+                               read data (1.1)
+=============================  ==================================================
+
+Every other cone stays as release 1.0 built and repaired it, so the port
+paths through ``tile_ready``, ``tile_valid`` and ``code_ready`` keep their
+buffering. No port gains or loses a timing arc, because address bits 15:2
+and ``reg_wdata[0]`` are read in release 1.0 already.
+
+16.2 Method
+-----------
+
+The RTL change is a patch in ``eco/``, which make applies to a copy of the
+sources. The patched RTL is synthesized with the release 1.0 settings, and
+that netlist is the reference for equivalence.
+
+The ECO script reads the routed database of release 1.0 and makes the
+edits of section 16.1 by query, taking the new cells from the patched
+netlist. Register names match between the two netlists, and gate names do
+not. The script places the new cells with every existing cell locked, hangs
+the HOLD flop on the nearest leaf buffer of ``core_clk`` and stitches it
+into chain 14. It then reroutes the changed nets, runs one setup and hold
+repair round at SS and FF limited to those nets, and lists every cell that
+it adds or removes. The hand-off views of release 1.1 are written from the
+resulting database.
+
+16.3 Sign-off
+-------------
+
+The ECO has its own sign-off configuration, ``thebe_tce_eco1``, with the
+same locked limits. Its frozen table holds the ports, pins, pin order,
+outline and placement to the release 1.0 database. The HOLD flop is
+excepted from the clock tree check, and each removed cell from the placement
+check, each with its reason. Its own targets bound the cells added and
+removed and the nets rerouted, and keep every existing cell in place.
+``make signoff`` signs off release 1.0 first and then the ECO, and runs the
+project's own checks on both.

@@ -1,6 +1,6 @@
 # ============================================================================
 # tce_model.py
-# Bit-exact reference model of the T/H/planar encoder
+# Bit-exact reference model of the encoder and its registers
 # ============================================================================
 from collections import namedtuple
 
@@ -415,3 +415,136 @@ def expect_word(mode, error, code):
 
 def split_expect_word(word):
     return (word >> 86) & 3, (word >> 64) & ERROR_NONE, word & ((1 << 64) - 1)
+
+# ============================================================================
+# Registers
+# ============================================================================
+ADDR_ID       = 0x0000
+ADDR_CTRL     = 0x0004
+ADDR_STATUS   = 0x0008
+ADDR_BLOCKS   = 0x000C
+ADDR_BIST     = 0x0010
+ADDR_HOLD     = 0x0014
+
+ID_VALUE      = 0x54434502
+CTRL_RESET    = 0x00000047
+DEPTH         = 64
+STATUS_BUSY   = 1 << 8
+
+
+def ctrl_stored(value):
+    return (clamp((value >> 4) & 7, 1, 4) << 4) | (value & 7)
+
+
+def settings_index(ctrl):
+    return (ctrl & 7) + 8 * (((ctrl >> 4) & 7) - 1)
+
+
+def word_of(address):
+    return (address & 0xFFFF) >> 2
+
+
+class Registers:
+    # A write takes effect at some core edge between its request and its
+    # acknowledge, so the model keeps a requested write pending until
+    # acknowledge() and answers "either" for that span. Each outstanding tile
+    # carries the CTRL values its code may use.
+    def __init__(self):
+        self.pending = None
+        self.core_reset()
+
+    # Resets
+    def core_reset(self):
+        self.ctrl = CTRL_RESET
+        self.hold = 0
+        self.tiles = {}
+        self.unowned = None
+        self.blocks = 0
+        self.discarded = 0
+        self.bist = 0
+
+    # A register reset during a transfer leaves open whether its write was
+    # performed, so the model takes it only with the port idle.
+    def register_reset(self):
+        if self.pending is not None:
+            raise ValueError("register reset with a write in flight")
+
+    # Register port
+    def read(self, address):
+        word = word_of(address)
+        if word == word_of(ADDR_ID):
+            return ID_VALUE
+        if word == word_of(ADDR_CTRL):
+            return self.ctrl
+        if word == word_of(ADDR_STATUS):
+            return (min(self.discarded, 0xFFFF) << 16) | (STATUS_BUSY if self.busy() else 0) | self.occupancy()
+        if word == word_of(ADDR_BLOCKS):
+            return self.blocks & 0xFFFFFFFF
+        if word == word_of(ADDR_BIST):
+            return self.bist
+        if word == word_of(ADDR_HOLD):
+            return self.hold
+        return 0
+
+    def request(self, address, value):
+        if self.pending is not None:
+            raise ValueError("write requested before the previous one was acknowledged")
+        self.pending = (word_of(address), value & 0xFFFFFFFF)
+
+        # Tiles not yet started may still take the new setting
+        if self.pending[0] == word_of(ADDR_CTRL):
+            for options in self.tiles.values():
+                options.add(ctrl_stored(value))
+
+    def acknowledge(self):
+        word, value = self.pending
+        self.pending = None
+        if word == word_of(ADDR_CTRL):
+            self.ctrl = ctrl_stored(value)
+        elif word == word_of(ADDR_HOLD):
+            self.hold = value & 1
+
+    def write(self, address, value):
+        self.request(address, value)
+        self.acknowledge()
+
+    # Tile input: True, False, or None while a HOLD write that changes it is in flight
+    def ready(self):
+        if self.occupancy() >= DEPTH:
+            return False
+        if self.pending is not None and self.pending[0] == word_of(ADDR_HOLD) and (self.pending[1] & 1) != self.hold:
+            return None
+        return not self.hold
+
+    def accept(self, tile):
+        if self.ready() is False:
+            return False
+        options = {self.ctrl}
+        if self.pending is not None and self.pending[0] == word_of(ADDR_CTRL):
+            options.add(ctrl_stored(self.pending[1]))
+        self.tiles[tile] = options
+        return True
+
+    # Code output, in acceptance order
+    def code(self, tile):
+        if next(iter(self.tiles), None) != tile:
+            raise ValueError("code of tile %r out of order" % (tile,))
+        if self.unowned == tile:
+            self.unowned = None
+        self.blocks += 1
+        return frozenset(self.tiles.pop(tile))
+
+    def busy(self):
+        return bool(self.tiles)
+
+    def occupancy(self):
+        return len(self.tiles) - (1 if self.unowned is not None else 0)
+
+    # A BIST start discards every outstanding tile but a held code, which
+    # keeps no buffer entry. HOLD and CTRL stay.
+    def bist_run(self, held=False):
+        kept = list(self.tiles)[:1] if held else []
+        self.discarded += len(self.tiles) - len(kept)
+        self.tiles = {tile: self.tiles[tile] for tile in kept}
+        self.unowned = kept[0] if kept else None
+        self.bist = 1
