@@ -28,6 +28,17 @@ set fill_prefix    ECO1_FILLER_
 # Largest displacement from a new cell's target, in microns
 set max_displacement 6
 
+# Start nets rerouted with the changed ones: the router stopped on each when
+# it ripped it up (DRT-1231), in a run that left it routed as before. A run
+# that stops on another one adds it to the reopen file and runs again.
+set reopen_nets    {_09886_}
+set reopen_file    $result_dir/5_3_eco.reopen
+if {[file exists $reopen_file]} {
+  set file [open $reopen_file r]
+  lappend reopen_nets {*}[read $file]
+  close $file
+}
+
 set setup_margin_ps 10
 set hold_margin_ps  10
 set hold_buffer_cell BUFx2_ASAP7_75t_R
@@ -594,6 +605,13 @@ write_db $result_dir/5_3_eco_edit.odb
 # Global route of the changed nets
 # ============================================================================
 
+foreach name [lsort -unique $reopen_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "reopened net $name is not in the start database"
+  }
+  mark_net $net
+}
 foreach net [dict values $changed_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -742,36 +760,24 @@ report_checks -path_delay min -through [eco_pins $added] -scenes FF -group_path_
 # ============================================================================
 
 # The router can stop on a start net that it rips up near a changed one,
-# finding no access point on one of its pins (DRT-1231). That net's wires
-# are then removed too, and the route runs again. The pin is read back from
-# this stage's log, since the error carries only its number.
-set log_path      $result_dir/5_3_eco.log
-set max_attempts  4
-set reopened      {}
-for {set attempt 1} {$attempt <= $max_attempts} {incr attempt} {
-  if {![catch {detailed_route -output_drc $result_dir/5_3_eco.drc -drc_report_iter_step 10 -verbose 1} message]} {
-    break
+# finding no access point on one of its pins (DRT-1231). Such a net is added
+# to the reopen list and the stage runs again in a fresh session, which
+# routes it anew with the changed nets. The pin is read back from this
+# stage's log, since the error carries only its number.
+if {[catch {detailed_route -output_drc $result_dir/5_3_eco.drc -drc_report_iter_step 10 -verbose 1} message]} {
+  if {[string match *DRT-1231* $message]} {
+    set file [open $result_dir/5_3_eco.log r]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [read $file]]
+    close $file
+    lassign [lrange $pins end-1 end] name pin
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+      set file [open $reopen_file a]
+      puts $file [[[$inst findITerm $pin] getNet] getName]
+      close $file
+    }
   }
-  if {![string match *DRT-1231* $message] || $attempt == $max_attempts} {
-    error $message
-  }
-  set file [open $log_path r]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [read $file]]
-  close $file
-  lassign [lrange $pins end-1 end] name pin
-  set inst [$block findInst $name]
-  if {$name eq "" || $inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-    error "DRT-1231 on a pin that the log does not name"
-  }
-  set net [[$inst findITerm $pin] getNet]
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  mark_net $net
-  lappend reopened [$net getName]
-  global_route -end_incremental -congestion_report_file $result_dir/5_3_eco.congestion.rpt
-  puts "Route attempt $attempt stopped at $name/$pin: net [$net getName] is rerouted too"
+  error $message
 }
 
 set markers 0
@@ -788,6 +794,9 @@ if {[file exists $result_dir/5_3_eco.drc]} {
 # ============================================================================
 # Fill
 # ============================================================================
+
+# Figures without the fillers
+set cell_lines [figure_lines]
 
 # Each start filler goes back unless a new cell now covers part of it. The
 # gaps that those leave take fillers of their own prefix, so that no start
@@ -822,14 +831,61 @@ foreach entry $start_fillers {
 }
 puts "Fillers restored: $restored of [llength $start_fillers]"
 
-set fill_cells {}
-foreach vt $vts {
-  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+# filler_placement fills every row afresh, over the restored fillers too, so
+# the rows of the new cells are filled here, gap by gap, widest filler first.
+# A sliver narrower than a site beside a macro stays open, as in the start.
+set fill_masters [lmap name {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} {$db findMaster $name}]
+set row_spans [dict create]
+set row_height [dbu $row_height]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box getDY] <= $row_height} {
+    if {[dict exists $new_boxes [$box yMin]]} {
+      dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    continue
+  }
+  foreach y [dict keys $new_boxes] {
+    if {[$box yMin] < $y + $row_height && [$box yMax] > $y} {
+      dict lappend row_spans $y [list [$box xMin] [$box xMax]]
+    }
+  }
 }
-set cells_before [llength [$block getInsts]]
-filler_placement -prefix $fill_prefix $fill_cells
-set fillers_added [expr {[llength [$block getInsts]] - $cells_before}]
+set fillers_added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  if {![dict exists $row_spans $y]} {
+    continue
+  }
+  set x [$box xMin]
+  set site [[$row getSite] getWidth]
+  set spans {}
+  foreach span [dict get $row_spans $y] {
+    if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
+      lappend spans $span
+    }
+  }
+  foreach span [concat [lsort -integer -index 0 $spans] [list [list [$box xMax] [$box xMax]]]] {
+    lassign $span start end
+    set start [expr {min($start, [$box xMax])}]
+    foreach master $fill_masters {
+      while {$x + [$master getWidth] <= $start} {
+        set inst [odb::dbInst_create $block $master $fill_prefix$fillers_added]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [$master getWidth]}]
+        incr fillers_added
+      }
+    }
+    set x [expr {max($x, $end)}]
+    set x [expr {[$box xMin] + ($x - [$box xMin] + $site - 1) / $site * $site}]
+  }
+}
+puts "Fillers added: $fillers_added"
 global_connect
+check_placement -verbose
 
 # ============================================================================
 # Save
@@ -855,7 +911,7 @@ foreach entry $removed {
 close $file
 
 set logic_removed [llength [lsearch -all -inline -not -index 1 $removed FILLER*]]
-write_summary 5_3_eco [concat [figure_lines] [list \
+write_summary 5_3_eco [concat $cell_lines [list \
   eco_cells_added       [llength $added] \
   eco_cells_removed     $logic_removed \
   eco_fillers_removed   [expr {[llength $removed] - $logic_removed}] \
@@ -863,8 +919,7 @@ write_summary 5_3_eco [concat [figure_lines] [list \
   eco_nets_changed      [dict size $changed_nets] \
   eco_swaps             $swapped \
   eco_hold_buffers      [llength $hold_buffers] \
-  eco_route_attempts    $attempt \
-  eco_nets_reopened     [llength $reopened] \
+  eco_nets_reopened     [llength [lsort -unique $reopen_nets]] \
   eco_setup_ss_from     [format %.1f $start_setup_ps] \
   eco_setup_ss_ps       [format %.1f $end_setup_ps] \
   eco_hold_ff_from      [format %.1f $start_hold_ps] \
