@@ -14,7 +14,27 @@ the block. The ports and registers are specified in the interface document.
 Every figure below comes from release run 008 of commit cfba7c8, unless
 another run is named.
 
-1 Hand-off views
+1 Release 1.1
+=============
+
+Release 1.1 adds the HOLD register at 0x0014 (bit 0, RW, reset 0), which
+the interface document specifies. While HOLD is 1, ``tile_ready`` is low.
+Software that must change CTRL between two known tiles uses the drain
+sequence: write HOLD to 1, read STATUS until BUSY is 0, write CTRL, write
+HOLD to 0. Tiles accepted before the first write's ``reg_ack`` use the old
+setting, none is accepted until the core performs the last write, and tiles
+accepted after the last write's ``reg_req`` rises use the new one. A core
+reset clears HOLD and a register reset leaves it. Release 1.0 software never
+writes 0x0014 and sees release 1.0 behaviour.
+
+The change is an ECO on the routed database of release 1.0, so ports, pins,
+pin order, outline and every start cell's place are kept. Its views are
+committed under ``views/eco1/`` and built under ``build/views_eco1/`` by
+``make ECO=eco1 views``. No port gains or loses a timing arc, because the
+address bits 15:2 and ``reg_wdata[0]`` were read already. The ECO's own
+sign-off figures are given in its run record, run 009.
+
+2 Hand-off views
 ================
 
 The views are built by ``make views`` from the routed database. The views
@@ -51,7 +71,7 @@ The scan chain description is traced from the connectivity of the routed
 database and compared with the stitching record. ``make views`` stops if
 they differ.
 
-2 Outline and keep-out
+3 Outline and keep-out
 ======================
 
 The die is 177.12 x 112.32 um (19,894 um2) with a core of 172.8 x 108.0 um.
@@ -84,7 +104,7 @@ for the chip               the sensor and monitor sit in the corner with
 (``scripts/check_abstract.py``), and the floorplan check holds the routed
 database to them.
 
-3 Clocks
+4 Clocks
 ========
 
 Each clock pin drives one tree, built from LVT buffers after placement. The
@@ -108,10 +128,10 @@ above is larger, because it spans the whole tree, the macro clock gates
 included. The two clocks are asynchronous, and no path is timed between them
 except through the register port's synchronizers.
 
-4 Port timing and models
+5 Port timing and models
 ========================
 
-4.1 Budgets
+5.1 Budgets
 -----------
 
 The port budgets count from the mean clock arrival at the block's
@@ -140,7 +160,7 @@ The resets, ``bist_start``, ``bist_done`` and ``bist_fail`` are
 asynchronous. Their bounds replace a budget, and the synchronizers, not a
 hold check, guard them.
 
-4.2 Timing models
+5.2 Timing models
 -----------------
 
 The Liberty models are written by OpenSTA's ``write_timing_model``, one
@@ -212,9 +232,9 @@ The models describe the functional mode. ``test_mode``, ``scan_en`` and
 ``scan_in`` have no arcs, because the functional constraints hold them low,
 and the unread register bits (``reg_addr[1:0]``, ``reg_wdata[3]`` and
 ``reg_wdata[31:7]``) have none either. The scan ports are timed in shift by
-the block's own constraints, with the 4 ns budgets of section 4.1.
+the block's own constraints, with the 4 ns budgets of section 5.1.
 
-4.3 Model check
+5.3 Model check
 ---------------
 
 ``make model-check``, which ``make signoff`` runs after the views, times a
@@ -244,7 +264,7 @@ shortest clock-to-output           the min-delay model, moved to the block's    
 
 The check fails on a port without timing on the block, on a missing arc in
 a model, and on any difference past its tolerance. Ports with no arc by
-design (section 4.2), and the missing hold arcs of the asynchronous inputs,
+design (section 5.2), and the missing hold arcs of the asynchronous inputs,
 are listed in the check with their reasons, and a listed port that has an
 arc also fails it. The results are given in the following table.
 
@@ -265,7 +285,7 @@ check failing on a slow model with the ``tile_valid`` setup time 10% longer
 and on one without the ``code_ready`` hold arc, and the sign-off run plants
 the first as a fault.
 
-4.4 Macros
+5.4 Macros
 ----------
 
 The macros have typical timing views only, and sign-off derates their delays
@@ -295,7 +315,7 @@ flop's output to the next flop's scan input. Flat timing at the chip level
 can read hold inside a block a few ps worse than the block alone, so the
 chip's own flat timing run must check these paths.
 
-5 Routing and supply
+6 Routing and supply
 ====================
 
 The block uses every metal layer, as the following table shows. The
@@ -344,7 +364,7 @@ typical Liberty views give. The power and the drop are estimates for that
 reason. Activity comes from a bench run without cell delays, so glitch power
 is left out.
 
-6 Modes and pins
+7 Modes and pins
 ================
 
 The block runs in one of three modes. The values of the test pins in each
@@ -366,7 +386,7 @@ ones. ``scan_en`` is the scan enable of every scan flop and the test enable
 of the 28 macro clock gates. ``bist_start`` enters a two-flop synchronizer
 outside the scan chains, and only a rise starts a run.
 
-7 Resets
+8 Resets
 ========
 
 Each clock has its own active-low reset, which passes two flops with
@@ -396,23 +416,28 @@ registers to their defaults and stops BIST. A register reset alone abandons
 any transfer. With ``test_mode`` high the synchronizers are bypassed and
 each reset acts at the next edge of its clock.
 
-8 Scan
+9 Scan
 ======
 
 The block has 16 scan chains, stitched by location after placement. Their
 clocks and lengths are given in the following table, with the polarity at
 ``scan_out`` that the shift simulation of the final netlist measured.
 
-==========  ============  =======  ==========
-Chain       Clock         Flops    Output
-==========  ============  =======  ==========
-0 to 13     ``core_clk``  500      true
-14          ``core_clk``  497      inverted
-15          ``reg_clk``   55       inverted
-==========  ============  =======  ==========
+==========  ============  =======  ==========  ==================
+Chain       Clock         Flops    Output      Output, release 1.1
+==========  ============  =======  ==========  ==================
+0 to 13     ``core_clk``  500      true        true
+14          ``core_clk``  497      inverted    true (498 flops)
+15          ``reg_clk``   55       inverted    inverted
+==========  ============  =======  ==========  ==================
 
 The chains hold 7,552 scan flops, every flop of the netlist but the 14 of
-the synchronizers. A scan flop has only an inverted output, so a chain of
+the synchronizers. In release 1.1 the HOLD flop ``ctrl_hold_reg`` joins
+chain 14 between its flops 178 and 179, so that chain holds 498 flops and
+delivers its pattern true, and the block holds 7,553 scan flops. The
+500-clock procedure below serves both releases.
+
+A scan flop has only an inverted output, so a chain of
 odd length delivers its pattern inverted. ``build/views/thebe_tce.scan``
 lists each chain's scan input, scan output, clock, length and flops in
 shift order, with each flop's polarity.
@@ -432,8 +457,8 @@ paths are the functional ones, which close at 1.0 GHz in func, except the
 reset bypass, which the shift constraints time. No at-speed capture is
 constrained. The patterns are the chip's, and no ATPG was run here.
 
-9 Memory BIST
-=============
+10 Memory BIST
+==============
 
 BIST is run from the pins as follows.
 
@@ -473,21 +498,21 @@ compare and one for the result. In the sign-off bench every BIST run took
 ``bist_start`` just before a core edge can be taken one edge later, giving
 648.
 
-10 Estimates and open points
+11 Estimates and open points
 ============================
 
 The following items rest on estimates or stay open.
 
 - The macros have typical timing views only. Their corner margins in
-  section 4.4 are estimates, made with the flow's extraction.
+  section 5.4 are estimates, made with the flow's extraction.
 - The macros' power and the IR drop use the specification's power
   estimates for them.
 - The timing models carry no on-chip variation, and their longest
   clock-to-output figures leave out the last wire, by at most 6.5 ps
-  (section 4.3).
+  (section 5.3).
 - The worst hold slack inside the block is +7.1 ps at FF, on scan paths.
   The chip's flat timing must check them.
-- No ATPG was run, and capture is covered by the argument of section 8, not
+- No ATPG was run, and capture is covered by the argument of section 9, not
   by a constraint.
 - Three mutants of the testbench run survive. They are listed in the record
   of run 003.

@@ -165,7 +165,7 @@ The following weaknesses are known and listed.
 
 - The timing models carry no on-chip variation. On the inputs their setup
   and hold times are checks, which a chip's cell derate does not scale, so
-  the chip must add the difference given in section 4.2 of the integration
+  the chip must add the difference given in section 5.2 of the integration
   notes (up to 26.6 ps).
 - The worst hold slack inside the block is +7.1 ps at FF, on scan paths
   between leaves of the clock tree. Ordering the chains by leaf would widen

@@ -177,7 +177,14 @@ proc start_net {netlist_net} {
     if {$bterm eq "NULL"} {
       error "$netlist_net has no driver in the patched netlist and is no port"
     }
-    return [$bterm getNet]
+
+    # An input port's logic hangs behind its port buffer
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        return [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    error "port $netlist_net has no port buffer"
   }
   lassign [dict get $netlist_driver $netlist_net] name pin
   set inst [$block findInst $name]

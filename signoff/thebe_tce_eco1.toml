@@ -171,8 +171,8 @@ macro_mw.fakeregfile_32x46 = 1.5
 # on a core_clk leaf; and from placement each cell that the ECO removed,
 # being the gates of the replaced read-data cone of
 # u_reg_if.core_rdata_q[0]_reg, which drive nothing once the copied cone
-# takes their place, and the fillers cleared beside the new cells. The
-# ECO lists them in $out/5_3_eco.cells.
+# takes their place. Fillers are not counted. The ECO lists every added and
+# removed cell, fillers too, in $out/5_3_eco.cells.
 [frozen]
 start  = "$start/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -180,34 +180,8 @@ except = [
   "ctrl_hold_reg",
   # replaced read-data gates
   "_54862_", "_54861_", "_54859_", "_54860_",
-  # fillers under the new cells
-  "FILLER_4_1760", "FILLER_4_1762", "FILLER_4_1764", "FILLER_4_1766", "FILLER_4_1860", "FILLER_4_1862",
-  "FILLER_4_1864", "FILLER_4_1866", "FILLER_5_1554", "FILLER_5_1556", "FILLER_5_1558", "FILLER_5_1560",
-  "FILLER_6_1571", "FILLER_6_1573", "FILLER_6_1575", "FILLER_6_1577", "FILLER_6_1672", "FILLER_6_1674",
-  "FILLER_7_1751", "FILLER_7_1753", "FILLER_7_1779", "FILLER_7_1781", "FILLER_7_1783", "FILLER_7_1785",
-  "FILLER_7_1787", "FILLER_7_1789", "FILLER_8_1715", "FILLER_8_1717", "FILLER_8_1719", "FILLER_8_1804",
-  "FILLER_8_1806", "FILLER_8_1808", "FILLER_8_1810", "FILLER_8_1820", "FILLER_8_1822", "FILLER_8_1824",
-  "FILLER_8_1826", "FILLER_8_1828", "FILLER_8_1830", "FILLER_8_1832", "FILLER_9_1686", "FILLER_9_1688",
-  "FILLER_9_1690", "FILLER_9_1692", "FILLER_9_1694", "FILLER_9_1707", "FILLER_9_1709", "FILLER_9_1711",
-  "FILLER_9_1763", "FILLER_9_1765", "FILLER_9_1767", "FILLER_9_1769", "FILLER_9_1777", "FILLER_9_1779",
-  "FILLER_9_1836", "FILLER_9_1838", "FILLER_10_1605", "FILLER_10_1607", "FILLER_10_1613", "FILLER_10_1615",
-  "FILLER_10_1617", "FILLER_10_1678", "FILLER_10_1680", "FILLER_10_1682", "FILLER_10_1691", "FILLER_10_1693",
-  "FILLER_10_1695", "FILLER_10_1741", "FILLER_10_1743", "FILLER_10_1745", "FILLER_10_1757", "FILLER_10_1759",
-  "FILLER_10_1761", "FILLER_10_1763", "FILLER_10_1765", "FILLER_10_1767", "FILLER_10_1769", "FILLER_10_1771",
-  "FILLER_10_1775", "FILLER_10_1777", "FILLER_10_1779", "FILLER_10_1781", "FILLER_11_1609", "FILLER_11_1611",
-  "FILLER_11_1613", "FILLER_11_1766", "FILLER_11_1768", "FILLER_11_1770", "FILLER_12_1632", "FILLER_12_1634",
-  "FILLER_12_1636", "FILLER_13_1625", "FILLER_13_1627", "FILLER_13_1629", "FILLER_13_1775", "FILLER_13_1777",
-  "FILLER_13_1779", "FILLER_15_1572", "FILLER_15_1657", "FILLER_15_1659", "FILLER_15_1661", "FILLER_15_1663",
-  "FILLER_18_1586", "FILLER_18_1588", "FILLER_18_1590", "FILLER_18_1592", "FILLER_18_1594", "FILLER_18_1608",
-  "FILLER_18_1610", "FILLER_18_1612", "FILLER_18_1662", "FILLER_18_1664", "FILLER_18_1666", "FILLER_19_1589",
-  "FILLER_19_1591", "FILLER_20_1672", "FILLER_20_1674", "FILLER_20_1676", "FILLER_25_1556", "FILLER_25_1558",
-  "FILLER_25_1560", "FILLER_25_1562", "FILLER_25_1564", "FILLER_30_1577", "FILLER_30_1579", "FILLER_30_1581",
-  "FILLER_30_1583", "FILLER_30_1585", "FILLER_49_1414", "FILLER_49_1416", "FILLER_49_1418", "FILLER_49_1420",
-  "FILLER_49_1422", "FILLER_49_1424", "FILLER_49_1426", "FILLER_49_1428", "FILLER_49_1430", "FILLER_49_1432",
-  "FILLER_49_1434", "FILLER_49_1436", "FILLER_49_1438", "FILLER_53_1418", "FILLER_53_1420", "FILLER_53_1422",
-  "FILLER_72_1684", "FILLER_72_1686", "FILLER_72_1688", "FILLER_172_1697", "FILLER_172_1699", "FILLER_172_1701",
 ]
-reason = "ctrl_hold_reg is the new HOLD flop on a core_clk leaf; the removed cells are the replaced read-data gates and the fillers cleared for the new cells"
+reason = "ctrl_hold_reg is the new HOLD flop on a core_clk leaf; the removed cells are the replaced read-data gates"
 
 # ============================================================================
 # ECO targets

@@ -22,9 +22,9 @@ tree fill the east.
 
 ## Status
 
-Release 1.0 is commit cfba7c8, and the block is **signed
-off**. Releases are named by their commit on main, which holds no tags. The release run, run 008, ran `make signoff THREADS=8
-SIGNOFF_ARGS=--release` on a fresh clone of that commit with an empty build
+Release 1.0 is commit cfba7c8, and the block is **signed off**. Releases
+are named by their commit on main, which holds no tags. The release run,
+run 008, ran `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a fresh clone of that commit with an empty build
 folder and an empty HOME. In 74.0 minutes on 8 threads it rebuilt the
 block from synthesis to GDS and views and ran every check, and `signoff run`
 ended with `SIGNOFF PASS thebe_tce: 31 passed` under the release bars, with every committed view equal to the one
@@ -36,6 +36,15 @@ shift, four-state reset, code latency and the macro corner estimate.
 [doc/release.rst](doc/release.rst), the run record is
 `runs/008_release.rst`, and the chip team's reference is
 [doc/integration.rst](doc/integration.rst).
+
+Release 1.1, which adds the HOLD register at 0x0014, is **not yet cut**.
+It is made as an ECO on the routed database of release 1.0
+(`make ECO=eco1 gds views`, `flow/eco1.tcl`, the patch `eco/hold.patch`),
+and is signed off by its own configuration, `signoff/thebe_tce_eco1.toml`,
+with a frozen table against release 1.0. Run 009 built the ECO on run 008's
+database and ran its sign-off; its record, `runs/009_eco1.rst`, gives the
+result and what stays open. No release run of `make signoff` on a fresh
+clone has been made for 1.1, so the table below still gives release 1.0.
 
 The targets of the specification against the measured results of run 008
 are given in the following table.
@@ -77,10 +86,16 @@ pin order, four-state reset and code latency checks, each with its failing
 case, the failing case of the macro corner estimate, and the abstract check
 on the committed abstract with its failing case.
 
+CI also applies `eco/hold.patch` to a copy of the sources and runs the
+release 1.1 configuration's `lock`, `design`, `bench` (with the `hold` run),
+`coverage` and `mutants`, four-state reset and code latency on the patched
+RTL, and the abstract check on the committed 1.1 abstract.
+
 `make signoff` rebuilds the block to GDS and views, runs every sign-off
 check, then the timing model check, the project's floorplan check on the
 final database, scan shift, four-state reset, code latency and the macro
-corner estimate. Sign-off's `faults` check plants the bad input of each own
+corner estimate, then does the same for the release 1.1 ECO
+(`make signoff-level ECO=eco1`) on that database. Sign-off's `faults` check plants the bad input of each own
 check in a copy of the project and sees it fail, and its `rebuilt` check
 compares each committed view with the one just built. `make signoff` runs
 outside CI.
