@@ -21,6 +21,7 @@ are listed in the following table.
 Release  Commit    Run     Sign-off
 =======  ========  ======  ==========================================
 1.0      cfba7c8   008     ``SIGNOFF PASS thebe_tce: 31 passed``
+1.1      not cut   009     ECO built, sign-off not passed
 =======  ========  ======  ==========================================
 
 1 Contents
@@ -180,3 +181,22 @@ The following weaknesses are known and listed.
   a constraint.
 - Three mutants survive the testbench. They are listed in the record of
   run 003.
+
+7 Release 1.1
+=============
+
+Release 1.1 adds the HOLD register at 0x0014, as the interface document
+specifies, by a functional ECO on the routed database of release 1.0. The
+RTL and constraints of release 1.0 stay as they are. The change is
+``eco/hold.patch``, which make applies to a copy of the sources, and the
+ECO stage ``flow/eco1.tcl``, which edits the routed database of release 1.0
+by query. ``make ECO=eco1 gds views`` builds it, and its views are committed
+under ``views/eco1/``.
+
+The release is not cut. Run 009 built the ECO and ran its sign-off, which
+failed ``frozen`` on exceptions that matched no change and ``electrical``
+on a port buffer. Both are fixed in the flow and configuration, but the
+rebuilt ECO has not been signed off, no release run of ``make signoff`` on
+a fresh clone has been made, and the ECO's figures are not recorded. The
+open items stand in ``signoff/pending``.
+
