@@ -194,8 +194,10 @@ by query. ``make ECO=eco1 gds views`` builds it, and its views are committed
 under ``views/eco1/``.
 
 The release is not cut. Run 009 built the ECO and ran its sign-off, which
-failed ``frozen`` on exceptions that matched no change and ``electrical``
-on a port buffer. Both are fixed in the flow and configuration, but the
+passed equivalence, the gate-level bench with the ``hold`` run, DRC, LVS,
+IR drop and timing in every mode and corner, and failed ``frozen`` on
+exceptions that matched no change, ``electrical`` on a port buffer and
+``record``, since the ECO's figures are not yet recorded. Both are fixed in the flow and configuration, but the
 rebuilt ECO has not been signed off, no release run of ``make signoff`` on
 a fresh clone has been made, and the ECO's figures are not recorded. The
 open items stand in ``signoff/pending``.

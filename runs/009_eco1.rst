@@ -35,7 +35,7 @@ fillers added in their rows              39
 
 The HOLD flop hangs on ``clknet_leaf_341_core_clk_regs``, whose buffer is
 5.8 um away, and joins chain 14 after its flop 178, which adds 177 um of
-scan wire. 82 nets were rerouted. The repair round on the changed paths
+scan wire. The stage marked 82 nets as changed. The repair round on the changed paths
 changed nothing, since they had +191.3 ps of setup at SS and +33.3 ps of
 hold at FF on global-route parasitics.
 
@@ -63,9 +63,24 @@ Four faults stopped earlier attempts, each fixed in ``flow/eco1.tcl``.
 3 Sign-off
 ==========
 
-``signoff run signoff/thebe_tce_eco1.toml`` ran on this build. Setup, hold,
-port budgets, clocks, crossings, LVS, routing, grid, power, coverage,
-bench and the rebuilt views passed. Two checks failed, as follows.
+``signoff run signoff/thebe_tce_eco1.toml -j 8`` ran on this build in
+23 minutes and ended as follows.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 1136 s
+    PASS  gatesim      24 of 24 items passed, 1026 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 199 s
+    SIGNOFF FAIL thebe_tce_eco1 (not signed off): 29 passed; failed: frozen, electrical, record; not applicable: antenna, levels
+
+Equivalence with the patched netlist, the bench on the final netlist with
+the ``hold`` run, DRC, LVS, IR drop, timing in every mode and corner, the
+nine rebuilt views and the eleven faults passed, the two ECO faults among
+them (HOLD flop bypassed in chain 14, and the ready gate removed, which
+``equiv`` caught). The ECO's targets passed: 0 cells moved, 45 added,
+4 removed and 107 nets rerouted. ``record`` failed because no figure of the
+ECO is recorded yet. The other two failures are as follows.
 
 ::
 

@@ -41,7 +41,7 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 008a  cfba7c8   views       -          -         -         -         -      -         008_release (options refused)
 008b  cfba7c8   sign-off    +9.7       0.0       +7.1      0         0      7,156     008_release (build of 008a)
 008   cfba7c8   sign-off    +9.7       0.0       +7.1      0         0      7,156     008_release (release 1.0)
-009   bc47c20   sign-off    +9.7       0.0       +7.1      0         0      7,159     009_eco1 (ECO, 2 checks failed)
+009   bc47c20   sign-off    +9.7       0.0       +7.1      0         0      7,159     009_eco1 (ECO, 3 checks failed)
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
 
 2 RTL freeze
