@@ -185,7 +185,9 @@ $(eval $(call timing,4_place))
 
 CHECK_ODB    ?= $(OUT)/4_place.odb
 
-check-floorplan: $(OUT)/4_place.odb
+# The database checked is a prerequisite, so that the check of an ECO's final
+# database never builds a placement of the ECO's own
+check-floorplan: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) $(RUN_OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a placed database with one macro rotated to R180,

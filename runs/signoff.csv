@@ -16,3 +16,20 @@ thebe_tce,setup_slack_ns,0.009711
 thebe_tce,synth_cells,50807
 thebe_tce,timed_endpoints,48670
 thebe_tce,wire_length_um,287218
+thebe_tce_eco1,bench_bist_cycles,647
+thebe_tce_eco1,bench_cycles_per_block,256
+thebe_tce_eco1,bench_lanes,4
+thebe_tce_eco1,cell_area_um2,7159.28
+thebe_tce_eco1,core_area_um2,18662.4
+thebe_tce_eco1,die_area_um2,19894.1
+thebe_tce_eco1,excepted_endpoints,516
+thebe_tce_eco1,exceptions,27
+thebe_tce_eco1,hold_slack_ns,0.007104
+thebe_tce_eco1,lane_cycles_per_block,1024
+thebe_tce_eco1,max_delays_ns,5
+thebe_tce_eco1,period_ns,1
+thebe_tce_eco1,power_mw,49.0024
+thebe_tce_eco1,setup_slack_ns,0.009707
+thebe_tce_eco1,synth_cells,50679
+thebe_tce_eco1,timed_endpoints,48678
+thebe_tce_eco1,wire_length_um,287668

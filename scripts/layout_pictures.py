@@ -617,10 +617,12 @@ def draw_clock_tree(picture, tree, edges, path):
 # ECO cells
 # ============================================================================
 
+# The ECO names the gates that it copies eco1_N, its ready gate
+# eco1_ready_hold and the hold buffers of its repair round eco1_hold_N
 eco_kinds = [
     ("flop", "#1f4e9a", "new flop"),
-    ("gate", "#d62728", "new gates"),
-    ("buffer", "#ff7f0e", "hold buffers"),
+    ("gate", "#d62728", "new and copied gates"),
+    ("repair", "#ff7f0e", "repair buffers"),
     ("removed", "#000000", "removed gates"),
 ]
 
@@ -641,8 +643,8 @@ def draw_eco(picture, path):
                 kind = "removed"
             elif master.startswith("SDF"):
                 kind = "flop"
-            elif master.startswith("BUF"):
-                kind = "buffer"
+            elif name.startswith("eco1_hold_"):
+                kind = "repair"
             else:
                 kind = "gate"
             marks[kind].append(pya.DPoint(float(x), float(y)))
