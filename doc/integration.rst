@@ -31,8 +31,26 @@ The change is an ECO on the routed database of release 1.0, so ports, pins,
 pin order, outline and every start cell's place are kept. Its views are
 committed under ``views/eco1/`` and built under ``build/views_eco1/`` by
 ``make ECO=eco1 views``. No port gains or loses a timing arc, because the
-address bits 15:2 and ``reg_wdata[0]`` were read already. The ECO's own
-sign-off figures are given in its run record, run 009.
+address bits 15:2 and ``reg_wdata[0]`` were read already. Chain 14 holds
+498 flops in release 1.1 (section 9). The ECO's sign-off figures are given
+in the record of its release run, run 010.
+
+The timing models of release 1.1 differ from those of release 1.0 by more
+than 0.5 ps only on the arcs in the following table. These are the model
+check's figures of ``make ECO=eco1 model-check`` on run 010's views. The
+``tile_ready`` arcs now pass the ECO's ready gate, and chips that read
+``tile_ready`` late in the cycle lose 43.3 ps of its margin at SS.
+
+======================================  =========  =========  =========  =========
+Model figure                            1.0 SS     1.1 SS     1.0 FF     1.1 FF
+======================================  =========  =========  =========  =========
+``tile_ready`` clock-to-output, long    654.2 ps   697.5 ps   374.8 ps   396.6 ps
+``tile_ready`` clock-to-output, short   490.6 ps   518.8 ps   281.0 ps   294.6 ps
+``bist_*`` clock-to-output, short       361.8 ps   367.2 ps   202.4 ps   204.3 ps
+======================================  =========  =========  =========  =========
+
+The clock tree figures of section 4 moved by less than 0.2 ps, and the
+sign-off skew between registers fell from 35.0 to 34.8 ps.
 
 2 Hand-off views
 ================

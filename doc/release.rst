@@ -1,18 +1,26 @@
 .. ============================================================================
 .. release.rst
-.. Thebe-TCE release 1.0 notes
+.. Thebe-TCE release notes, releases 1.0 and 1.1
 .. ============================================================================
 
 ==========================
-Thebe-TCE release 1.0
+Thebe-TCE releases
 ==========================
 
 Release 1.0 of Thebe-TCE is commit cfba7c8. It is the
 ETC2 T, H and planar block encoder of the specification, signed off as one
 flat ASAP7 block at 1.0 GHz with 14 register-file macros. The release run,
 run 008, rebuilt it from a fresh clone of that commit and ended in
-``SIGNOFF PASS``. The commits after it add only this document and the run's
-record.
+``SIGNOFF PASS``. Sections 1 to 6 describe it.
+
+Release 1.1 is commit eadc258. It adds the HOLD register by a functional
+ECO on the routed database of release 1.0, whose RTL, constraints and stage
+scripts it leaves as they are. Its release run, run 010, rebuilt release
+1.0's routed database byte for byte equal to run 008's, built the ECO on it
+and ended in ``SIGNOFF PASS`` for both. Section 7 describes it. The commits
+after eadc258 add only these notes, the README's status, the run's record
+and one make rule outside the build and sign-off (``make worst-paths`` reads
+the parasitics of its own level's sign-off run).
 
 Releases are named by their commit on main, which holds no tags. They
 are listed in the following table.
@@ -21,7 +29,7 @@ are listed in the following table.
 Release  Commit    Run     Sign-off
 =======  ========  ======  ==========================================
 1.0      cfba7c8   008     ``SIGNOFF PASS thebe_tce: 31 passed``
-1.1      not cut   009     ECO built, sign-off not passed
+1.1      eadc258   010     ``SIGNOFF PASS thebe_tce_eco1: 32 passed``
 =======  ========  ======  ==========================================
 
 1 Contents
@@ -132,7 +140,6 @@ cells, buffers and ties aside         nearest 50,000            46,078
 utilization                           52%                       50.8% floorplan, 51.3%
                                                                 routed
 die area at 1.6:1                     at most 19,900 um2        19,894 um2
-placed setup WNS at SS                within -50 ps             -10.4 ps
 setup slack, every mode and corner    at least 0                +9.7 ps
 hold slack, every mode and corner     at least 0                +7.1 ps
 static IR drop per rail               at most 2.5%              0.93%
@@ -143,6 +150,10 @@ clock pin slew at TT                  at most 60 ps             31.0 ps
 code latency                          at most 8 cycles          5
 power at the workload                 none given                49.0 mW
 ====================================  ========================  ============================
+
+The plan also sets a flow checkpoint, setup WNS at SS within -50 ps after
+placement, which is not a target of the specification. Run 008 placed at
+-10.4 ps.
 
 5 Estimates
 ===========
@@ -185,20 +196,72 @@ The following weaknesses are known and listed.
 7 Release 1.1
 =============
 
-Release 1.1 adds the HOLD register at 0x0014, as the interface document
-specifies, by a functional ECO on the routed database of release 1.0. The
-RTL and constraints of release 1.0 stay as they are. The change is
-``eco/hold.patch``, which make applies to a copy of the sources, and the
-ECO stage ``flow/eco1.tcl``, which edits the routed database of release 1.0
-by query. ``make ECO=eco1 gds views`` builds it, and its views are committed
-under ``views/eco1/``.
+Release 1.1 is commit eadc258. It adds the HOLD register at 0x0014, as the
+interface document specifies, by a functional ECO on the routed database of
+release 1.0. The RTL and constraints of release 1.0 stay as they are, and
+make rebuilds release 1.0's routed database from them exactly. The change
+is ``eco/hold.patch``, which make applies to a copy of the sources, and the
+ECO stage ``flow/eco1.tcl``, which edits the routed database of release
+1.0 by query. ``make ECO=eco1 gds views`` builds it, its views are committed
+under ``views/eco1/``, and ``signoff/thebe_tce_eco1.toml`` signs it off with
+the same locked limits, a frozen table against release 1.0 and the ECO's
+own targets.
 
-The release is not cut. Run 009 built the ECO and ran its sign-off, which
-passed equivalence, the gate-level bench with the ``hold`` run, DRC, LVS,
-IR drop and timing in every mode and corner, and failed ``frozen`` on
-exceptions that matched no change, ``electrical`` on a port buffer and
-``record``, since the ECO's figures are not yet recorded. Both are fixed in the flow and configuration, but the
-rebuilt ECO has not been signed off, no release run of ``make signoff`` on
-a fresh clone has been made, and the ECO's figures are not recorded. The
-open items stand in ``signoff/pending``.
+7.1 Sign-off
+------------
 
+The release run, run 010, ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` on a fresh clone of commit eadc258, with an empty
+build folder and an empty HOME. In 125.3 minutes on 8 threads it
+rebuilt release 1.0 from synthesis to GDS and views, signed it off, built
+the ECO on its routed database and signed that off. The sign-off command,
+under its release bars, ended with:
+
+::
+
+    SIGNOFF PASS thebe_tce: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS thebe_tce_eco1: 32 passed; not applicable: antenna, levels
+
+In both runs the ``rebuilt`` check found every committed view equal to the
+one just built, and ``record`` found the recorded figures within their
+bounds of ``runs/signoff.csv``. The project's own checks passed on both
+levels in the same run: the timing model check at SS and FF, the abstract
+and scan chain description, the floorplan check on the final database,
+scan shift (chain 14 with 498 flops on the ECO), four-state reset, code
+latency and the macro corner estimate.
+
+7.2 Figures
+-----------
+
+The ECO moved no start cell. It added 45 cells (the HOLD flop, the AND
+gate on the ready net and 43 gates copied from the patched netlist),
+removed 4 and rerouted 108 nets, against ECO targets of 0, 150, 150 and
+150. The block's figures against release 1.0 are given in the following
+table.
+
+==========================================  ==========  ==========
+Figure                                      1.0         1.1
+==========================================  ==========  ==========
+setup slack, every mode and corner          +9.7 ps     +9.7 ps
+hold slack, every mode and corner           +7.1 ps     +7.1 ps
+``tile_ready`` output setup at SS           +91.4 ps    +46.4 ps
+``tile_valid`` to occupancy at SS           +144.7 ps   +144.3 ps
+``code_ready`` to occupancy at SS           +32.9 ps    +32.3 ps
+cell area (sign-off)                        7,156 um2   7,159 um2
+power at the workload                       49.0 mW     49.0 mW
+static IR drop, worst rail                  0.93%       0.93%
+scan flops, chain 14                        497         498
+DRC and router markers                      0 and 0     0 and 0
+==========================================  ==========  ==========
+
+Every other target of section 4 holds for 1.1 with the figure given there.
+The changed timing model figures are listed in section 1 of the
+integration notes. The run is recorded in ``runs/010_release_1_1.rst``,
+with a picture of the ECO's cells.
+
+7.3 Open items
+--------------
+
+signoff/pending is empty. The weaknesses of section 6 stand for 1.1. The
+``tile_ready`` output path lost 45.0 ps to the ready gate and keeps
++46.4 ps at SS. No ATPG was run on the ECO.

@@ -135,7 +135,7 @@ abstract-check-fails: $(ABSTRACT)
 # Path reports of the final database with sign-off's parasitics, one mode
 # and corner a session. Needs a finished sign-off run.
 PATHS_DIR    := $(OUT)/paths
-PATHS_SPEFS  := build/signoff/$(DESIGN)/parasitics
+PATHS_SPEFS  := build/signoff/$(VARIANT)/parasitics
 
 .PHONY: worst-paths
 

@@ -42,6 +42,9 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 008b  cfba7c8   sign-off    +9.7       0.0       +7.1      0         0      7,156     008_release (build of 008a)
 008   cfba7c8   sign-off    +9.7       0.0       +7.1      0         0      7,156     008_release (release 1.0)
 009   bc47c20   sign-off    +9.7       0.0       +7.1      0         0      7,159     009_eco1 (ECO, 3 checks failed)
+010a  eadc258   sign-off    +9.7       0.0       +7.1      0         0      7,159     010_release_1_1 (ECO rebuilt, record)
+010   eadc258   sign-off    +9.7       0.0       +7.1      0         0      7,156     010_release_1_1 (release, 1.0 level)
+010   eadc258   sign-off    +9.7       0.0       +7.1      0         0      7,159     010_release_1_1 (release 1.1)
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
 
 2 RTL freeze

@@ -22,56 +22,58 @@ tree fill the east.
 
 ## Status
 
-Release 1.0 is commit cfba7c8, and the block is **signed off**. Releases
-are named by their commit on main, which holds no tags. The release run,
-run 008, ran `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a fresh clone of that commit with an empty build
-folder and an empty HOME. In 74.0 minutes on 8 threads it rebuilt the
-block from synthesis to GDS and views and ran every check, and `signoff run`
-ended with `SIGNOFF PASS thebe_tce: 31 passed` under the release bars, with every committed view equal to the one
-just built and every recorded figure equal to `runs/signoff.csv`. The
-project's own checks passed in the same run: the timing model check at SS
-and FF, the abstract and scan chain description, the floorplan check, scan
-shift, four-state reset, code latency and the macro corner estimate.
-`signoff/pending` is empty. The release notes are
-[doc/release.rst](doc/release.rst), the run record is
-`runs/008_release.rst`, and the chip team's reference is
+Release 1.1 is commit eadc258, and it is **signed off**. It adds the HOLD
+register at 0x0014 (interface document, section 2) by a functional ECO on
+the routed database of release 1.0 (`make ECO=eco1 gds views`,
+`flow/eco1.tcl`, the patch `eco/hold.patch`), and is signed off by its own
+configuration, `signoff/thebe_tce_eco1.toml`, with the same locked limits,
+a frozen table against release 1.0 and the ECO's own targets. Release 1.0
+is commit cfba7c8, signed off in run 008. Releases are named by their
+commit on main, which holds no tags; the table of releases is in
+[doc/release.rst](doc/release.rst).
+
+The release run of 1.1, run 010, ran `make signoff THREADS=8
+SIGNOFF_ARGS=--release` on a fresh clone of commit eadc258 with an empty
+build folder and an empty HOME. In 125.3 minutes on 8 threads it
+rebuilt release 1.0 from synthesis to GDS and views, built the ECO on its
+routed database, and signed off both. `signoff run` ended with
+`SIGNOFF PASS thebe_tce: 31 passed` and `SIGNOFF PASS thebe_tce_eco1:
+32 passed` under the release bars, with every committed view equal to the
+one just built and every recorded figure within its bound of
+`runs/signoff.csv`. The project's own checks passed on both levels in the
+same run: the timing model check at SS and FF, the abstract and scan chain
+description, the floorplan check, scan shift, four-state reset, code
+latency and the macro corner estimate. `signoff/pending` is empty. The run
+record is `runs/010_release_1_1.rst`, and the chip team's reference is
 [doc/integration.rst](doc/integration.rst).
 
-Release 1.1, which adds the HOLD register at 0x0014, is **not yet cut**.
-It is made as an ECO on the routed database of release 1.0
-(`make ECO=eco1 gds views`, `flow/eco1.tcl`, the patch `eco/hold.patch`),
-and is signed off by its own configuration, `signoff/thebe_tce_eco1.toml`,
-with a frozen table against release 1.0. Run 009 built the ECO on run 008's
-database and ran its sign-off; its record, `runs/009_eco1.rst`, gives the
-result and what stays open. No release run of `make signoff` on a fresh
-clone has been made for 1.1, so the table below still gives release 1.0.
+The targets of the specification against the measured results of release
+1.1 (run 010) are given in the following table. Release 1.0's figures,
+from run 008, are the same except where the last column says otherwise.
 
-The targets of the specification against the measured results of run 008
-are given in the following table.
-
-| Target | Limit | Measured in run 008 |
-|---|---|---|
-| Throughput, L x cycles per block | at most 1,024 | 4 x 256 = 1,024 (bench `workload`) |
-| Lanes | 4 to 8 | 4 |
-| BIST, start to done | under 2,000 cycles | 647 (bench `bist_*`) |
-| Bench on the final netlist | every run passes | all 11 runs (`workload`, `bist_idle`, `bist_traffic`, `bist_stall`, `bist_corrupt`, `core_reset`, `reg_reset`, `both_resets`, `backpressure`, `ctrl`, `short`), each from four start states (gatesim) |
-| Cells, buffers and ties aside | nearest 50,000 of L=4/8 | 46,078 at L=4 |
-| Utilization | 52% | 50.8% at the floorplan, 51.3% routed |
-| Outline | 1.6:1, die area at most 19,900 um2 | 177.12 x 112.32 um (19,894 um2), core 172.8 x 108.0 |
-| Setup slack, all modes and corners | at least 0 | +9.7 ps (func, SS) |
-| Hold slack, all modes and corners | at least 0 | +7.1 ps (FF) |
-| Static IR drop per rail | at most 2.5% | VDD 0.86%, VSS 0.93%, with the macro estimates |
-| Power at the workload | none given | 49.0 mW |
-| SLVT share | at most 25% | 0.18% |
-| Scan chains | 16, at most 800 flops | 16, 55 to 500, shift simulation 16 of 16 |
-| DRC and router markers | none beyond a stock block's | 0 and 0 |
-| Clock pin slew at TT | at most 60 ps | 31.0 ps |
-| Clock skew | no limit given | 35.0 ps |
-| Code latency | at most 8 cycles | 5 (`make code-latency`) |
+| Target | Limit | Release 1.1, run 010 | Release 1.0, run 008, where it differs |
+|---|---|---|---|
+| Throughput, L x cycles per block | at most 1,024 | 4 x 256 = 1,024 (bench `workload`) | |
+| Lanes | 4 to 8 | 4 | |
+| BIST, start to done | under 2,000 cycles | 647 (bench `bist_*`) | |
+| Bench on the final netlist | every run passes | all 12 runs (`workload`, `bist_idle`, `bist_traffic`, `bist_stall`, `bist_corrupt`, `core_reset`, `reg_reset`, `both_resets`, `backpressure`, `ctrl`, `short`, `hold`), each from four start states (gatesim) | 11 runs, without `hold` |
+| Cells, buffers and ties aside | nearest 50,000 of L=4/8 | 46,078 at L=4 before the ECO, which adds 45 cells and removes 4 | |
+| Utilization | 52% | 50.8% at the floorplan, 51.3% routed | |
+| Outline | 1.6:1, die area at most 19,900 um2 | 177.12 x 112.32 um (19,894 um2), core 172.8 x 108.0 | |
+| Setup slack, all modes and corners | at least 0 | +9.7 ps (func, SS) | |
+| Hold slack, all modes and corners | at least 0 | +7.1 ps (FF) | |
+| Static IR drop per rail | at most 2.5% | VDD 0.86%, VSS 0.93%, with the macro estimates | |
+| Power at the workload | none given | 49.0 mW | |
+| SLVT share | at most 25% | 0.18% | |
+| Scan chains | 16, at most 800 flops | 16, 55 to 500 (chain 14: 498), shift simulation 16 of 16 | chain 14: 497 |
+| DRC and router markers | none beyond a stock block's | 0 and 0 | |
+| Clock pin slew at TT | at most 60 ps | 31.0 ps | |
+| Clock skew | no limit given | 34.8 ps | 35.0 ps |
+| Code latency | at most 8 cycles | 5 (`make code-latency`) | |
 
 The plan also sets a flow checkpoint that is not a target of the
-specification: setup WNS at SS within -50 ps after placement. Run 008 placed
-at -10.4 ps.
+specification: setup WNS at SS within -50 ps after placement. Run 008
+placed at -10.4 ps; the ECO does not place again.
 
 ## Testing
 
@@ -107,7 +109,9 @@ and the pin order. `make views-update` copies the text views into `views/`,
 where they are committed. `make model-check` compares the Liberty models with
 the routed block at every port, `make worst-paths` writes the worst paths
 after a sign-off run, and `make pictures` the layout, congestion and clock
-tree pictures. The integration notes are [doc/integration.rst](doc/integration.rst).
+tree pictures. With `ECO=eco1`, each of these works on the release 1.1 ECO,
+and `make ECO=eco1 pictures` also marks the ECO's added and removed cells
+(`runs/010_eco1_cells.png`). The integration notes are [doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
@@ -115,7 +119,8 @@ The flow needs the installed `signoff` command (the project's sign-off),
 Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus
 Verilog, KLayout and Python 3, and the
 ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from
-`signoff run signoff/thebe_tce.toml` counts as signed off.
+`signoff run signoff/thebe_tce.toml` (release 1.0) and from
+`signoff run signoff/thebe_tce_eco1.toml` (release 1.1) counts as signed off.
 
 ## Repository
 
@@ -127,7 +132,8 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from
 | `tests/cases/` | vectors written by `model/gen_vectors.py`, bad inputs for checks |
 | `tests/faults/` | faults planted by the sign-off run in copies of the project |
 | `constraints/` | SDC by mode (func, bist, shift) and the pin order |
-| `views/` | committed hand-off views: LEF abstract, Liberty models, SDC by mode, pin order |
+| `views/` | committed hand-off views of release 1.0: LEF abstract, Liberty models, SDC by mode, pin order; `views/eco1/` those of release 1.1 |
+| `eco/` | release 1.1: the RTL and bench change as a patch on a copy of the sources, and the bench's design file for it |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the floorplan, scan, reset, code latency, abstract and timing model checks, estimates and pictures |
 | `signoff/` | sign-off configuration, locked limits, open items |
