@@ -39,16 +39,19 @@ The changed paths had +191.3 ps of setup at SS and +48.0 ps of hold at FF
 on global-route parasitics, so the repair round changed nothing. Hold on
 them was +33.3 ps in run 009; the copied reset bypass now reads the buffered
 ``core_rst_n``. The LEF and the three SDC views equalled those committed
-from run 009. The four Liberty views differed by up to 1 ps on the
-register-port and ``tile_ready`` arcs, and were committed again with
-``make ECO=eco1 views-update`` in commit eadc258.
+from run 009. The four Liberty views differed from run 009's on 7 ports
+by more than 0.5 ps at SS and on 2 at FF, most on ``reg_rdata[1]``
+(clock-to-output, 3.1 ps at SS, 1.3 ps at FF; its cause was not traced),
+and on ``core_rst_n``'s constraint (2.4 ps at SS), whose port buffer now
+also drives the copied reset bypass. They were committed
+again with ``make ECO=eco1 views-update`` in commit eadc258.
 
 The ECO's cells are marked in the following picture, made by
 ``make ECO=eco1 pictures`` from this build
-(``build/thebe_tce_eco1/pictures/eco.png``). The HOLD flop sits beside the
-ready gate under the register-file column of CB4, and the copied read-data
-cone by the register read mux at the south edge, where the four removed
-gates were.
+(``build/thebe_tce_eco1/pictures/eco.png``). The HOLD flop (78.5, 15.4 um)
+sits 1.1 um from the ready gate, just below candidate bank CB4. Most copied
+gates lie between x = 85 and 103 um near the south edge, around the four
+removed gates (84 to 88 um, 6 to 9 um).
 
 .. image:: 010_eco1_cells.png
    :alt: routed block with the ECO's added and removed cells marked
@@ -181,7 +184,8 @@ pinned to the other 7 cores) ran alongside and ended with
 The main figures against run 008 (release 1.0) and run 009 (the first build
 of the ECO) are given in the following table. Slack figures are
 sign-off's, port paths from ``make ECO=eco1 worst-paths`` with sign-off's
-parasitics, in func.
+parasitics, in func. The run 010 column comes from the build of run 010a,
+which the release run's ECO databases equalled byte for byte.
 
 ===============================================  ==========  ==========  ==========
 Figure                                           Run 008     Run 009     Run 010
