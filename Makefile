@@ -24,13 +24,18 @@ PKG_LANES    := $(shell sed -n 's/^ *localparam int LANES *= *\([0-9]*\);.*/\1/p
 LANES        ?= $(PKG_LANES)
 
 # A functional ECO (ECO=eco1) builds from a copy of the sources with its
-# patch applied, on the routed database of the release it changes. A trial
-# lane count synthesizes a copy of the RTL with the package edited.
+# patch applied, on the routed database of the release it changes. The L=8
+# derivative (LANES=8) builds from its own copy with the HOLD patch applied
+# and the lane count set, through a layout of its own.
 ECO          ?=
 ECO_PATCH    := eco/hold.patch
 ECO_BENCH    := tb/tce_tb.sv
+DERIVATIVES  := 8
 
 ifneq ($(ECO),)
+ifneq ($(filter command line,$(origin LANES))$(filter-out $(PKG_LANES),$(LANES)),)
+$(error a lane count cannot be given with ECO=$(ECO): the ECO builds on release 1.0 at L=$(PKG_LANES))
+endif
 VARIANT      := $(DESIGN)_$(ECO)
 ECO_SRC      := build/$(VARIANT)/src
 ECO_PATCHED  := $(ECO_SRC)/patched
@@ -39,9 +44,15 @@ SYNTH_RTL    := $(RTL_FILES)
 else ifeq ($(LANES),$(PKG_LANES))
 VARIANT      := $(DESIGN)
 SYNTH_RTL    := $(RTL_FILES)
-else
+else ifneq ($(filter $(LANES),$(DERIVATIVES)),)
 VARIANT      := $(DESIGN)_l$(LANES)
-SYNTH_RTL    := $(addprefix build/$(VARIANT)/,$(RTL_FILES))
+DERIVATIVE   := $(VARIANT)
+ECO_SRC      := build/$(VARIANT)/src
+ECO_PATCHED  := $(ECO_SRC)/patched
+RTL_FILES    := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+SYNTH_RTL    := $(RTL_FILES)
+else
+$(error no derivative at LANES=$(LANES): the lane counts built are $(PKG_LANES) and $(DERIVATIVES))
 endif
 
 OUT          := build/$(VARIANT)
@@ -57,9 +68,11 @@ export SYNTH_FILES := $(SYNTH_RTL)
 # Yosys's ABC hangs with a long temporary folder
 export TMPDIR     := /tmp
 
-SETTINGS     := flow/settings.tcl
+# A derivative's outline, pin order and regions override the release's
+SETTINGS     := flow/settings.tcl $(if $(DERIVATIVE),flow/$(DERIVATIVE).tcl)
 SDC_FILES    := $(wildcard constraints/*.sdc)
-PIN_ORDER    := constraints/thebe_tce.pins
+PIN_ORDER    := constraints/$(if $(DERIVATIVE),$(DERIVATIVE),$(DESIGN)).pins
+export VARIANT_SETTINGS := $(if $(DERIVATIVE),flow/$(DERIVATIVE).tcl)
 RUN_OPENROAD  = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fails pin-order-fails clean clean-variant FORCE
@@ -97,19 +110,24 @@ $(KIT)/.unpacked:
 # ECO sources
 # ============================================================================
 
-# The patched copy is made again whenever the sources or the patch change
-ifneq ($(ECO),)
-.PHONY: eco-sources
-eco-sources: $(ECO_PATCHED)
+# The patched copy is made again whenever the sources or the patch change.
+# A derivative's copy then gets its lane count.
+ifneq ($(ECO_SRC),)
+.PHONY: eco-sources derivative-sources
+eco-sources derivative-sources: $(ECO_PATCHED)
 
 $(ECO_SRC)/patch.sig: FORCE
-	$(call sign,$(DESIGN_FILES) $(ECO_BENCH) $(ECO_PATCH),)
+	$(call sign,$(DESIGN_FILES) $(ECO_BENCH) $(ECO_PATCH),$(if $(DERIVATIVE),lanes=$(LANES)))
 
 $(ECO_PATCHED): $(ECO_SRC)/patch.sig
 	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	@for file in $(DESIGN_FILES) $(ECO_BENCH); do mkdir -p $(ECO_SRC)/$$(dirname $$file); cp $$file $(ECO_SRC)/$$file; done
 	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_SRC)/patch.log \
 	  || { cat $(ECO_SRC)/patch.log; exit 1; }
+ifneq ($(DERIVATIVE),)
+	sed -i 's/^\( *localparam int LANES *= *\)[0-9]*;/\1$(LANES);/' $(ECO_SRC)/rtl/tce_pkg.sv
+	@grep -q '^ *localparam int LANES *= *$(LANES);' $(ECO_SRC)/rtl/tce_pkg.sv || { echo "LANES not set in $(ECO_SRC)/rtl/tce_pkg.sv"; exit 1; }
+endif
 	@touch $@
 
 $(RTL_FILES): $(ECO_PATCHED)
@@ -125,11 +143,6 @@ $(OUT)/1_synth.sig: FORCE $(ECO_PATCHED)
 	$(call sign,$(RTL_FILES) $(SETTINGS) flow/synth.tcl,lanes=$(LANES) rtl=$(RTL_FILES))
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.sig | $(KIT)/.unpacked
-ifneq ($(LANES),$(PKG_LANES))
-	@mkdir -p $(OUT)/rtl
-	@for file in $(RTL_FILES); do mkdir -p $(OUT)/$$(dirname $$file); cp $$file $(OUT)/$$file; done
-	@sed -i 's/^\( *localparam int LANES *= *\)[0-9]*;/\1$(LANES);/' $(OUT)/rtl/tce_pkg.sv
-endif
 	$(YOSYS) -c flow/synth.tcl > $(OUT)/1_synth.log 2>&1 || { tail -20 $(OUT)/1_synth.log; exit 1; }
 	@cat $(OUT)/1_synth.summary
 
@@ -234,6 +247,29 @@ pin-order-fails: $(OUT)/2_floorplan.odb
 	@grep -q '^FAIL pin order: 1 ports not listed, tile_tag\[7\]' $(PIN_CASES)/missing.log
 	@grep -q '^FAIL pin order: code_mode\[2\] matches no port' $(PIN_CASES)/unknown.log
 	@echo "the pin order failed on a missing port and an unknown name, as it must"
+
+# The derivative's pin order is generated from the release's for its die.
+# The committed file must equal a fresh copy, and the generator must stop on
+# a release pin that lies off its layer's tracks.
+RELEASE_DIE  := $(shell sed -n 's/^set die_size *{\([0-9.]*\) \([0-9.]*\)}.*/\1,\2/p' flow/settings.tcl)
+L8_DIE       := $(shell sed -n 's/^set die_size *{\([0-9.]*\) \([0-9.]*\)}.*/\1,\2/p' flow/thebe_tce_l8.tcl)
+DERIVED_PINS := build/cases/derived_pins
+
+derived-pins-check:
+	@mkdir -p $(DERIVED_PINS)
+	python3 scripts/derive_pin_order.py constraints/$(DESIGN).pins $(RELEASE_DIE) $(L8_DIE) $(DERIVED_PINS)/$(DESIGN)_l8.pins
+	@cmp constraints/$(DESIGN)_l8.pins $(DERIVED_PINS)/$(DESIGN)_l8.pins \
+	  || { echo "constraints/$(DESIGN)_l8.pins differs from the generator's output"; exit 1; }
+	@echo "constraints/$(DESIGN)_l8.pins equals the generator's output"
+	sed 's/ 80.460  M4    tile_valid$$/ 80.470  M4    tile_valid/' constraints/$(DESIGN).pins > $(DERIVED_PINS)/off_track.pins
+	@if python3 scripts/derive_pin_order.py $(DERIVED_PINS)/off_track.pins $(RELEASE_DIE) $(L8_DIE) \
+	    $(DERIVED_PINS)/off_track_l8.pins > $(DERIVED_PINS)/off_track.log 2>&1; then \
+	  echo "the pin order generator passed a pin off its tracks"; exit 1; \
+	fi
+	@grep -q '^FAIL .*tile_valid at 80.470 is off the M4 tracks' $(DERIVED_PINS)/off_track.log || { cat $(DERIVED_PINS)/off_track.log; exit 1; }
+	@echo "the pin order generator failed on a pin off its tracks, as it must"
+
+.PHONY: derived-pins-check
 
 # ============================================================================
 # Cleaning

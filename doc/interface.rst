@@ -14,7 +14,9 @@ release 1.1, which adds the HOLD register and no port. HOLD stops tile input,
 so that software can drain the block and change the settings between two
 known tiles. Paragraphs that apply from release 1.1 begin with "Release 1.1",
 and table rows that it adds or changes end with (1.1). Release 1.0 software
-never writes 0x0014, so it sees release 1.0 behaviour.
+never writes 0x0014, so it sees release 1.0 behaviour. Paragraphs that
+concern release 2.0, the eight-lane derivative ``thebe_tce_l8``, begin with
+"Release 2.0".
 
 1 Ports
 =======
@@ -86,6 +88,9 @@ A new code may follow in the next cycle.
 
 At full candidate count with every mode enabled and ``code_ready`` held
 high, one code leaves every 1,024/L core cycles, 256 at the chosen L of 4.
+
+Release 2.0. The derivative has eight lanes and gives one code every 128
+core cycles under the same conditions.
 
 4 Register port
 ===============
@@ -176,6 +181,12 @@ Bits     Field        Function
                       accepted (1.1)
 31:1     none         read as 0, ignored on writes (1.1)
 =======  ===========  ====================================================
+
+Release 2.0. The derivative has the ports of section 1 and the registers of
+release 1.1, HOLD included, with the same addresses, fields and reset
+values. Its ID reads 0x54434502 as in release 1.1, so software cannot tell
+the lane count from the block. The lane count is known from the chip's own
+configuration.
 
 4.3 Crossing
 ------------

@@ -35,6 +35,8 @@ It is made as a functional ECO on the routed database of release 1.0
 (section 16). Paragraphs that apply from release 1.1 begin with "Release
 1.1", and table rows that it adds or changes end with (1.1). Release 1.0
 software never writes the HOLD address, so it sees release 1.0 behaviour.
+Release 2.0 is the L=8 derivative of section 17, and paragraphs elsewhere
+that apply to it alone begin with "Release 2.0".
 
 2 Pipeline and units
 ====================
@@ -577,6 +579,9 @@ Release 1.1. The HOLD flop is a scan flop on ``core_clk`` and joins chain
 so the shift procedure of 500 clocks stands. No ``reg_clk`` flop is added,
 so chain 15 keeps its length and output polarity.
 
+Release 2.0. Chains 0 to 14 of the derivative hold about 636 flops, so it
+has a chain table and shift count of its own (section 17.8).
+
 14 Floorplan
 ============
 
@@ -590,6 +595,9 @@ room for hold buffers on the macro inputs. The outline is now fixed, because
 the chip plans its neighbours and routing to it and to the pin order. The
 flow still derives the outline that 52% would give and reports it as
 ``die_at_target``; section 14.5 gives the figures.
+
+Release 2.0. The derivative has an outline of its own, sized by the same
+rule (section 17.3).
 
 14.2 Regions
 ------------
@@ -623,6 +631,9 @@ port's interface, edge, order along the edge, offset and layer, and was
 written once from the placement of run 006. The floorplan places every port
 from it and stops on a port that the file does not list or a row that names
 no port. The pin view written from the final layout must equal it.
+
+Release 2.0. The derivative's pin order is generated from this file for its
+own die (section 17.5).
 
 14.3 Power grid
 ---------------
@@ -691,6 +702,9 @@ macro hold             58 ps at FF, one to five buffers per input
 throughput             1,024/L cycles per block, sustained
 =====================  =================================================
 
+Release 2.0. The budgets of the derivative that differ from this table are
+given in section 17.6.
+
 16 Release 1.1 ECO
 ==================
 
@@ -748,3 +762,229 @@ check, each with its reason. Its own targets bound the cells added and
 removed and the nets rerouted, and keep every existing cell in place.
 ``make signoff`` signs off release 1.0 first and then the ECO, and runs the
 project's own checks on both.
+
+17 Release 2.0 L=8 derivative
+=============================
+
+Release 2.0 is the derivative ``thebe_tce_l8``. It has the function of
+release 1.1, HOLD included, at eight search lanes, and encodes one block
+every 128 cycles, so that one encoder serves 1080p60. Its ports, register
+map, identifier, macros, clocks, modes, scan scheme and BIST are those of
+release 1.1. ID reads 0x54434502 as in release 1.1, so software cannot read
+L from the block, and the lane count is known from the chip's own
+configuration. The derivative has its own outline, floorplan, pin offsets,
+clock tree, power grid, views and sign-off level. Releases 1.0 and 1.1 stay
+as released.
+
+17.1 Schedule
+-------------
+
+At L=8 each candidate slot takes one window (PASSES = 8/L = 1), and lane l
+uses distance entry l (section 4.1). A block at full count is eight windows
+of 16 cycles, 128 cycles in all. At 1.0 GHz this gives 7.81 million blocks
+a second, and a 1080p stream at 60 frames a second needs 7.78 million.
+
+The cluster generator takes 92 cycles per block, within the 128 that L=8
+allows (section 5). The planar fitter takes about 76 cycles, within the 112
+of section 8.4. The testbench runs unchanged at L=8, and the derivative's
+limits require ``bench_lanes`` to be 8 and ``bench_cycles_per_block`` to be
+at most 128.
+
+17.2 Size
+---------
+
+The derivative was synthesized with the release synthesis settings (Yosys,
+SS corner). Its netlist is compared with that of release 1.0 in the
+following table.
+
+=====================================  ============  ============
+Figure                                 L=4 (1.0)     L=8 (2.0)
+=====================================  ============  ============
+cells in all                           50,821        70,730
+logic cells, buffers and ties aside    46,092        64,755
+buffers                                4,727         5,973
+ties                                   2             2
+flops                                  7,566         9,603
+synchronizer flops, outside scan       14            14
+clock gates                            28            28
+macros                                 14            14
+cell area                              8,541.7 um2   10,988.3 um2
+=====================================  ============  ============
+
+The logic cells added over L=4 lie in the four added lanes, about 4,700
+each. The planned figure of 50,000 cells was an estimate for L=8, and the
+derivative lies about 30% above it. Its planned size is therefore about
+65,000 cells, under the ceiling of 100,000.
+
+17.3 Outline
+------------
+
+The outline is sized by the rule of section 14.1. The core less the
+keep-out is set for 52% utilization of standard cells and macros at a
+1.6:1 aspect. The cell area is that of the synthesized netlist with each
+flop counted at the area of its scan flop, plus three BUFx2 hold buffers on
+each of the 932 switching macro inputs. The core is then snapped to the
+2.16 um macro grid, where the 0.27 um rows and the 0.048 um M4 tracks meet,
+and a margin of 2.16 um is added on each side.
+
+The derivative's outline is given in the following table beside that of
+release 1.0. The first row is the outline at exactly 52%, which the flow
+reports as ``die_at_target``.
+
+==========================  ======================  ======================
+Figure                      Release 1.0             Release 2.0
+==========================  ======================  ======================
+die at 52%                  176.256 x 111.780 um    198.288 x 125.550 um
+core                        172.80 x 108.00 um      194.40 x 120.96 um
+core in grid steps          80 x 50                 90 x 56
+die                         177.12 x 112.32 um      198.72 x 125.28 um
+die area                    19,894 um2              24,895.6 um2
+utilization at floorplan    50.8%                   51.39%
+==========================  ======================  ======================
+
+The die area joins the derivative's locked limits at its RTL freeze
+(section 17.10).
+
+17.4 Floorplan
+--------------
+
+The regions keep the order and contents of section 14.2, and each is sized
+from its own units' area at 52%. The units' area of each region and the
+region's size at the floorplan are listed in the following table.
+
+=============  ==========  ==================
+Region         Area (um2)  Width or height
+=============  ==========  ==================
+west           2,201.7     41.04 um wide
+middle         1,410.8     36.48 um wide
+east           7,735.1     116.88 um wide
+south strip    729.8       7.29 um high
+=============  ==========  ==================
+
+The east region holds the eight lanes in two rows of four, one row on each
+side of the pixel broadcast, with the compare tree between the rows and the
+packer beside the east pins. The west and middle macro columns are placed
+as in release 1.0, and the taller die gives their channels more room. The
+keep-out stays 17 x 17 um in the north-east corner (x 181.72 to 198.72 um,
+y 108.28 to 125.28 um), beside the lanes. The power grid and the clock tree
+are built by the rules of sections 14.3 and 14.4 on the new outline.
+
+17.5 Pin order
+--------------
+
+The derivative's pin order, ``constraints/thebe_tce_l8.pins``, is generated
+from the release's by ``scripts/derive_pin_order.py``. Each port keeps its
+edge, its order along the edge and its layer. Its offset is scaled by the
+ratio of the new edge length to the old and put on the nearest track of its
+layer. A port that then comes within the release's closest spacing on that
+layer, or out of order on its edge, is moved to the next free track. The
+ratios and tracks are given in the following table.
+
+=============  =========================  ==============================
+Edge           Length ratio               Layers and track pitch
+=============  =========================  ==============================
+west, east     125.28 / 112.32 = 1.11538  M4 at 48 nm, M6 at 64 nm
+south          198.72 / 177.12 = 1.12195  M5 at 48 nm, M7 at 64 nm
+=============  =========================  ==============================
+
+The committed file must equal the generator's output. The floorplan places
+every port from it, as in release 1.0.
+
+17.6 Budgets
+------------
+
+The budgets of the derivative that differ from section 15 are listed in the
+following table. The other budgets of section 15 (setup path, macro read,
+macro hold, code latency, SLVT and BIST) apply unchanged.
+
+=============  ============================================================
+Item           Budget
+=============  ============================================================
+cells          about 65,000, ceiling 100,000
+flops          about 9,600 with HOLD
+scan chains    chains 0 to 14 of about 636 flops on ``core_clk``, chain 15
+               on ``reg_clk``, none over 800
+shift count    at least the longest chain (section 17.8)
+power          about 70 mW at the workload at TT
+IR drop        2.5% of 0.70 V per rail, about 1.5% expected
+throughput     128 cycles per block, sustained
+=============  ============================================================
+
+Release 1.0 draws 49.0 mW at the workload, of which 27 mW are the macro
+estimates. The derivative encodes twice the blocks per second, hence the
+higher power. The IR drop expected is for the grid of section 14.3.
+
+17.7 Timing risks
+-----------------
+
+The timing and supply risks that the added lanes and the wider die bring
+are listed in the following table, with the plan and the fallback for
+each. Every
+fallback except the denser straps is an RTL change, made as a patch of the
+derivative (section 17.9).
+
+=============  ================================  ================================  ================================
+Risk           Cause                             Plan                              Fallback
+=============  ================================  ================================  ================================
+broadcast      pixel and candidate broadcast     broadcast register in the centre  one copy of the broadcast
+               to eight lanes, twice the load    of the lane array, buffered by    register per lane row
+               and wires up to about 60 um       the flow
+compare tree   eight lanes to two in cycle 1     kept in one cycle, with the tree  cycle 1 split, code latency 6
+               of section 10.1, an all-pairs     placed between the lane rows      of the 8 allowed
+               compare within each group of
+               four
+east supply    twice the switching activity in   grid of section 14.3, IR drop     denser M5 and M6 straps over
+               the east region                   measured at the L=8 workload      the lanes
+tag read       ``sel_block_id[2]_reg`` to        fanout of the FIFO select split,  tag read registered beside the
+               ``code_tag[23]_reg``, +12.6 ps    packer at the east pins           FIFO, because the block number
+               at L=4 (run 007), from the west                                     is fixed at least 11 cycles
+               tag FIFO to the east packer                                         before the code is written
+               across a die about 21 um wider
+entry release  ``code_ready`` to                 occupancy and entry-release       entry release registered where
+               ``occupancy[6]_reg``, +32.3 ps    logic placed towards the middle,  the ``tile_ready`` rules of the
+               at L=4 (run 010), from the east   port buffer sized                 interface document allow
+               pin to the west ingress
+=============  ================================  ================================  ================================
+
+17.8 Scan
+---------
+
+The derivative keeps the 16 chains of section 13. Chains 0 to 14 are on
+``core_clk`` and chain 15 on ``reg_clk``, and no chain holds more than 800
+flops. Of its 9,603 flops, the 14 synchronizer flops stay out of scan, so
+9,589 flops are swapped to scan flops. Chains 0 to 14 then hold about 636
+flops each and chain 15 about 55.
+
+The 500-clock procedure of releases 1.0 and 1.1 does not load these chains.
+The derivative therefore has its own chain table and shift procedure, whose
+shift count is at least its longest chain. The count is given in the
+hand-off view ``views/l8/thebe_tce.shift`` as the line ``shift_clocks N``.
+The scan shift simulation holds every chain to that count and fails on any
+chain longer than it. The chain table and the count are recorded in the
+integration notes from the first full pass of the derivative, run 011.
+
+17.9 Sources and sign-off
+-------------------------
+
+``make LANES=8`` builds the derivative. Make copies the release 1.0 RTL and
+testbench under ``build/thebe_tce_l8/src``, applies the RTL and testbench
+parts of ``eco/hold.patch`` and sets ``tce_pkg::LANES`` to 8. The
+derivative's own design file list, ``derivatives/thebe_tce_l8.json``, names
+that copy. ``make LANES=8`` always builds this derivative, HOLD included.
+Any lane count other than 4 or 8 is an error, as is a lane count given
+together with ``ECO=...``.
+
+No other RTL change is planned. An RTL change that a report shows L=8 to
+need is made as one further patch of the derivative, applied beside the
+HOLD patch, and it must touch no testbench file.
+
+The derivative has its own sign-off configuration, ``thebe_tce_l8``, with
+its own locked limits. Its planted faults take their expected texts from
+the derivative's own figures. The databases of releases 1.0 and 1.1 must
+still rebuild byte for byte after a derivative build.
+
+17.10 RTL freeze
+----------------
+
+The derivative's RTL freeze is declared with its commit and outline in the
+runs table and in this section once its first full pass, run 011, has run.

@@ -4,8 +4,8 @@
 # ============================================================================
 
 KLAYOUT      ?= klayout
-VIEWS        := build/views$(if $(ECO),_$(ECO))
-COMMITTED    := views$(if $(ECO),/$(ECO))
+VIEWS        := build/views$(if $(ECO),_$(ECO))$(if $(DERIVATIVE),_l$(LANES))
+COMMITTED    := views$(if $(ECO),/$(ECO))$(if $(DERIVATIVE),/l$(LANES))
 
 .PHONY: cts route eco finish gds views
 

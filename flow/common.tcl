@@ -167,17 +167,20 @@ proc pin_table {} {
 
 proc write_pin_order {path} {
   set table [pin_table]
+
+  # The pin order source's own banner and notes head the table
+  set source [open $::pin_order r]
+  set header {}
+  foreach line [split [read $source] "\n"] {
+    if {[string match "interface *" $line]} {
+      break
+    }
+    lappend header $line
+  }
+  close $source
+
   set file [open $path w]
-  puts $file "# ============================================================================"
-  puts $file "# thebe_tce.pins"
-  puts $file "# Pin order by interface: edge, order, offset, layer"
-  puts $file "# ============================================================================"
-  puts $file "# Generated once by scripts/pin_order.tcl from the placement of run 006 and"
-  puts $file "# kept as a source since then. The floorplan places every port from it, and"
-  puts $file "# make views writes the same table from the final database. Offsets are in"
-  puts $file "# microns from the die's south-west corner to the pin's centre, and orders"
-  puts $file "# count along each edge in the same direction."
-  puts $file ""
+  puts $file [join $header "\n"]
   puts $file [format "%-10s %-6s %5s %10s  %-5s %s" interface edge order offset_um layer port]
   foreach interface $::pin_interfaces {
     set rows {}

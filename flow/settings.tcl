@@ -250,3 +250,12 @@ proc read_kit {corner} {
     read_liberty $lib
   }
 }
+
+# ============================================================================
+# Derivative
+# ============================================================================
+
+# A derivative's own outline, pin order and regions, set after the release's
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+  source $::env(VARIANT_SETTINGS)
+}

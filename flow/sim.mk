@@ -9,14 +9,33 @@ SCAN_CHAINS  ?= $(SCAN_RECORD)
 SCAN_NETLIST ?= $(if $(wildcard $(OUT)/6_final.v),$(OUT)/6_final.v,$(SIM_OUT)/4_place.v)
 CUT_CHAIN    ?= 7
 
-.PHONY: scan-sim scan-sim-fails xreset-sim xreset-sim-fails code-latency code-latency-fails
+.PHONY: scan-sim scan-sim-fails scan-sim-short-count-fails xreset-sim xreset-sim-fails code-latency code-latency-fails
 
 # ============================================================================
 # Scan shift
 # ============================================================================
 
-scan-sim: $(SCAN_NETLIST)
-	CELL_MODELS=$(CELL_MODELS) scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_OUT)/scan
+# A derivative's shift procedure is a hand-off view, and the simulation holds
+# every chain to its count of shift clocks
+SHIFT_PROCEDURE := $(if $(DERIVATIVE),$(COMMITTED)/$(DESIGN).shift)
+SHIFT_COUNT_OF   = $$(awk '/^shift_clocks / {print $$2}' $(1))
+
+scan-sim: $(SCAN_NETLIST) $(SHIFT_PROCEDURE)
+	$(if $(SHIFT_PROCEDURE),SHIFT_COUNT=$(call SHIFT_COUNT_OF,$(SHIFT_PROCEDURE))) \
+	  CELL_MODELS=$(CELL_MODELS) scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_OUT)/scan
+
+# The simulation must fail on a procedure one clock short of the longest chain
+scan-sim-short-count-fails: $(SCAN_NETLIST) $(SHIFT_PROCEDURE)
+	@test -n "$(SHIFT_PROCEDURE)" || { echo "no shift procedure for $(VARIANT)"; exit 1; }
+	@mkdir -p $(SIM_OUT)/cases
+	python3 tests/cases/shorten_shift_count.py $(SCAN_CHAINS) $(SHIFT_PROCEDURE) $(SIM_OUT)/cases/short.shift
+	@if SHIFT_COUNT=$(call SHIFT_COUNT_OF,$(SIM_OUT)/cases/short.shift) CELL_MODELS=$(CELL_MODELS) \
+	    scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_OUT)/cases/short_scan > $(SIM_OUT)/cases/short_count.log 2>&1; then \
+	  echo "scan shift passed a shift count short of the longest chain"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) |passed' $(SIM_OUT)/cases/short_count.log
+	@grep -q '^FAIL shift count [0-9]* leaves chain' $(SIM_OUT)/cases/short_count.log
+	@echo "scan shift failed on the short shift count, as it must"
 
 # Placed netlist, used until the final one exists
 $(SIM_OUT)/4_place.v: $(OUT)/4_place.odb

@@ -36,6 +36,26 @@ if ! cmp -s "$work/chain_flops.txt" "$work/netlist_flops.txt"; then
 fi
 
 # ============================================================================
+# Shift count
+# ============================================================================
+
+# A documented shift procedure must load and unload every chain, so each
+# chain must be no longer than its count of shift clocks
+if [[ -n $SHIFT_COUNT ]]; then
+  [[ $SHIFT_COUNT =~ ^[0-9]+$ ]] || fail "shift count '$SHIFT_COUNT' is not a number"
+  short=$(awk -v count="$SHIFT_COUNT" '/^chain / && $4 > count {print $2, $4}' "$chains")
+  if [[ -n $short ]]; then
+    while read -r chain length; do
+      echo "FAIL shift count $SHIFT_COUNT leaves chain $chain of $length flops partly loaded"
+    done <<< "$short"
+    echo "0 passed, $(wc -l <<< "$short") failed"
+    exit 1
+  fi
+  longest=$(awk '/^chain / && $4 > longest {longest = $4} END {print longest + 0}' "$chains")
+  echo "PASS shift count $SHIFT_COUNT covers the longest chain of $longest flops"
+fi
+
+# ============================================================================
 # Build and run
 # ============================================================================
 
