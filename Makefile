@@ -192,6 +192,18 @@ endef
 
 $(eval $(call timing,4_place))
 
+# Worst setup path of each named risk (tag read, code_ready to occupancy,
+# lane broadcast, compare tree) at SS in func, on a stage's database
+NAMED_STAGE  ?= 4_place
+
+named-paths: $(OUT)/$(NAMED_STAGE).odb
+	@mkdir -p $(OUT)/paths
+	PATHS_ODB=$< PATHS_OUT=$(OUT)/paths/$(NAMED_STAGE).named $(RUN_OPENROAD) scripts/named_paths.tcl \
+	  > $(OUT)/paths/$(NAMED_STAGE).named.log 2>&1 || { tail -5 $(OUT)/paths/$(NAMED_STAGE).named.log; exit 1; }
+	@cat $(OUT)/paths/$(NAMED_STAGE).named
+
+.PHONY: named-paths
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -316,6 +328,7 @@ signoff-level: gds views
 -include flow/sim.mk
 -include flow/estimate.mk
 -include flow/pictures.mk
+-include flow/tests.mk
 
 # ============================================================================
 # Continuous integration
@@ -329,8 +342,11 @@ CI_OUT       := build/ci
 # each with its failing case, the failing case of the macro corner estimate,
 # and the abstract check on the committed abstract with its failing case.
 # Then the same on the release 1.1 sources: bench, coverage and mutants,
-# four-state reset, code latency and the committed 1.1 abstract. Each step
-# stops the run on failure.
+# four-state reset, code latency and the committed 1.1 abstract. Then the
+# L=8 derivative's sources: bench and coverage, four-state reset and code
+# latency, the lane tests with their failing cases, and its pin order
+# against its generator. Each step stops the run
+# on failure.
 ci:
 	@mkdir -p $(CI_OUT)
 	python3 model/test_model.py
@@ -346,6 +362,11 @@ ci:
 	$(SIGNOFF) run signoff/thebe_tce_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1_function -j $(THREADS)
 	$(MAKE) ECO=eco1 xreset-sim code-latency
 	$(MAKE) ECO=eco1 abstract-check-fails ABSTRACT=views/eco1/$(DESIGN).lef ABSTRACT_CASES=$(CI_OUT)/eco1
-	@echo "ci: 15 passed, 0 failed"
+	$(MAKE) LANES=8 derivative-sources
+	$(SIGNOFF) run signoff/thebe_tce_l8.toml --only lock,design,bench,coverage --out build/signoff/ci_l8_function -j $(THREADS)
+	$(MAKE) LANES=8 xreset-sim code-latency
+	$(MAKE) lane-tests lane-tests-fails
+	$(MAKE) derived-pins-check
+	@echo "ci: 20 passed, 0 failed"
 
 .PHONY: ci
