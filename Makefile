@@ -193,12 +193,14 @@ endef
 $(eval $(call timing,4_place))
 
 # Worst setup path of each named risk (tag read, code_ready to occupancy,
-# lane broadcast, compare tree) at SS in func, on a stage's database
+# lane broadcast, compare tree) at SS in func, on a stage's database. The
+# final database is timed with sign-off's parasitics, after a sign-off run.
 NAMED_STAGE  ?= 4_place
+NAMED_SPEF   ?= $(if $(filter 6_final,$(NAMED_STAGE)),build/signoff/$(VARIANT)/parasitics/SS.spef)
 
 named-paths: $(OUT)/$(NAMED_STAGE).odb
 	@mkdir -p $(OUT)/paths
-	PATHS_ODB=$< PATHS_OUT=$(OUT)/paths/$(NAMED_STAGE).named $(RUN_OPENROAD) scripts/named_paths.tcl \
+	$(if $(NAMED_SPEF),PATHS_SPEF=$(NAMED_SPEF)) PATHS_ODB=$< PATHS_OUT=$(OUT)/paths/$(NAMED_STAGE).named $(RUN_OPENROAD) scripts/named_paths.tcl \
 	  > $(OUT)/paths/$(NAMED_STAGE).named.log 2>&1 || { tail -5 $(OUT)/paths/$(NAMED_STAGE).named.log; exit 1; }
 	@cat $(OUT)/paths/$(NAMED_STAGE).named
 

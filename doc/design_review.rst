@@ -139,28 +139,29 @@ run or test that covers it.
 #   Failing case                                        Severity  Fix                                               Covered by
 ==  ==================================================  ========  ================================================  ==========================================
 21  The two tightest cross-die paths grow with the      medium    Both paths join the derivative's timing risks     placed worst paths at SS of the L=8
-    east region. ``sel_block_id[2]_reg`` to                       (block specification, section 17.7). Placement    netlist on both endpoints, before the
-    ``code_tag[23]_reg`` (+12.6 ps at L=4, run 007)               is tried first, with a patch of the derivative    outline and pin order are fixed, in run
-    runs from the west tag FIFO to the east packer,               as the fallback.                                  011, the derivative's first full pass
-    and ``code_ready`` to ``occupancy[6]_reg``                                                                      (not yet run)
-    (+32.3 ps at L=4, run 010) from the east pin to
+    east region. ``sel_block_id[2]_reg`` to                       (block specification, section 17.7). Placement    netlist on both endpoints in run 011
+    ``code_tag[23]_reg`` (+12.6 ps at L=4, run 007)               is tried first, with a patch of the derivative    (``make LANES=8 named-paths``): tag
+    runs from the west tag FIFO to the east packer,               as the fallback.                                  read +20.1 ps and ``code_ready`` -20.1
+    and ``code_ready`` to ``occupancy[6]_reg``                                                                      ps placed. At sign-off the latter
+    (+32.3 ps at L=4, run 010) from the east pin to                                                                 misses by 0.24 ps and is pending.
     the west ingress, across a die about 21 um
     wider at L=8.
 22  The trial lane-count build left out HOLD.           low       The derivative is a make variant of its own.      ``hold`` on the derivative's sources
     ``make LANES=8`` copied the release 1.0 RTL and               The HOLD patch is applied before L is set, and    (``signoff run`` of its configuration
     edited only L, so the netlist had no decode of                the derivative has its own design file list. A    with ``--only bench``), and release 1.1's
     0x0014, and ``make ECO=eco1 LANES=8`` rewrote                 lane count given with ``ECO=...`` is an error.    databases rebuilt byte for byte after a
-    release 1.1's synthesis signature.                                                                              derivative build (not yet run)
+    release 1.1's synthesis signature.                                                                              derivative build (runs 011 and 012, passed)
 23  The shift procedure of 500 clocks does not cover    low       The derivative has its own chain table and a      ``make LANES=8 scan-sim`` on the final
     chains of about 636 flops, so chains 0 to 14 of               shift count of at least its longest chain. The    netlist with the documented count,
     the derivative would be left partly loaded.                   shift simulation (``scripts/scan_shift.sh`` with  ``make LANES=8
                                                                   ``SHIFT_COUNT``) fails on any chain longer than   scan-sim-short-count-fails`` (count one
                                                                   the count.                                        short of the longest chain) and the
                                                                                                                     planted fault ``short_shift_count`` of
-                                                                                                                    the derivative's sign-off (not yet run)
+                                                                                                                    the derivative's sign-off (run 011: 636
+                                                                                                                    clocks passed, 635 failed as it must)
 24  The planted fault of a late code load expects       low       The derivative's configuration sets the           ``signoff run`` of the derivative's
     ``FAIL code latency max 9 over limit 8 cycles``,              expected text from its own latency. With cycle 1  configuration with ``--only faults``, on
-    four cycles over a base latency of 5. A compare               unsplit the base at L=8 is 5, so the planted      the derivative as built (not yet run)
+    four cycles over a base latency of 5. A compare               unsplit the base at L=8 is 5, so the planted      the derivative as built (run 011, passed)
     split over two cycles would raise the base to 6,              late load gives max 9.
     and the fault would no longer give that text.
 ==  ==================================================  ========  ================================================  ==========================================

@@ -535,3 +535,45 @@ The following items rest on estimates or stay open.
 - Three mutants of the testbench run survive. They are listed in the record
   of run 003.
 - signoff/pending is empty.
+
+12 Release 2.0 L=8 derivative
+=============================
+
+The derivative ``thebe_tce_l8`` has the ports, registers and modes of
+release 1.1 in an outline of its own. It is not signed off. Its figures
+below come from run 011, its first full pass, of commit 09b7bdd, and its
+sign-off state is given in the run record.
+
+12.1 Outline and pins
+---------------------
+
+The die is 198.72 x 125.28 um (24,895.6 um2) with a core of 194.40 x
+120.96 um. The keep-out keeps its size and rules (section 3) in the
+north-east corner, at x 181.72 to 198.72 um and y 108.28 to 125.28 um.
+Every port keeps its edge, order and layer from release 1.1, at an offset
+scaled to the longer edges, as the pin order ``constraints/thebe_tce_l8.pins``
+gives it. The derivative's committed views are under ``views/l8/`` and are
+built by ``make LANES=8 views`` under ``build/views_l8``.
+
+12.2 Scan
+---------
+
+The derivative's 9,589 scan flops are stitched into 16 chains by the rules
+of section 9. Their clocks and lengths are given in the following table,
+with the polarity at ``scan_out`` that the shift simulation of the final
+netlist measured.
+
+==========  ============  =======  ==========
+Chain       Clock         Flops    Output
+==========  ============  =======  ==========
+0 to 13     ``core_clk``  636      true
+14          ``core_clk``  630      true
+15          ``reg_clk``   55       inverted
+==========  ============  =======  ==========
+
+The procedure of section 9 applies with 636 shift clocks in step 3 instead
+of 500. The count is given in the hand-off view ``views/l8/thebe_tce.shift``
+as ``shift_clocks 636``. The 500-clock procedure of releases 1.0 and 1.1
+leaves 136 flops of each of chains 0 to 13 unloaded and must not be used.
+The shift simulation (``make LANES=8 scan-sim``) reads the count from that
+view and fails on any chain longer than it.

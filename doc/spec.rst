@@ -919,9 +919,9 @@ higher power. The IR drop expected is for the grid of section 14.3.
 
 The timing and supply risks that the added lanes and the wider die bring
 are listed in the following table, with the plan and the fallback for
-each. Every
-fallback except the denser straps is an RTL change, made as a patch of the
-derivative (section 17.9).
+each. Every fallback except the denser straps is an RTL change, made as
+a patch of the derivative (section 17.9). The first full pass, run 011,
+met the broadcast, compare tree and tag read paths without a fallback.
 
 =============  ================================  ================================  ================================
 Risk           Cause                             Plan                              Fallback
@@ -986,5 +986,9 @@ still rebuild byte for byte after a derivative build.
 17.10 RTL freeze
 ----------------
 
-The derivative's RTL freeze is declared with its commit and outline in the
-runs table and in this section once its first full pass, run 011, has run.
+The derivative's RTL was frozen at commit 09b7bdd, after its first full
+pass (run 011). It has no RTL patch of its own beside the HOLD patch. At
+freeze the die is 198.72 x 125.28 um (24,895.6 um2) and the core 194.40 x
+120.96 um, and the die area joins the derivative's sign-off goals. A later
+RTL change of the derivative needs a reason from a report, a review or a
+failing test.

@@ -45,6 +45,14 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 010a  eadc258   sign-off    +9.7       0.0       +7.1      0         0      7,159     010_release_1_1 (ECO rebuilt, record)
 010   eadc258   sign-off    +9.7       0.0       +7.1      0         0      7,156     010_release_1_1 (release, 1.0 level)
 010   eadc258   sign-off    +9.7       0.0       +7.1      0         0      7,159     010_release_1_1 (release 1.1)
+011m  09b7bdd   RTL         -          -         -         -         -      -         011m_mutants_l8 (L=8 mutants, lane tests)
+011   09b7bdd   synthesis   -          -         -         -         -      10,988    011_l8_first_pass (L=8)
+011   09b7bdd   placement   -20.1      -38.8     -         -         -      9,681     011_l8_first_pass (L=8)
+011   09b7bdd   tree        -43.5      -84.8     +8.6      -         -      9,879     011_l8_first_pass (L=8)
+011   09b7bdd   route       -50.1      -         +10.1     0         0      9,885     011_l8_first_pass (L=8)
+011   09b7bdd   sign-off    -0.2       -0.2      -4.3      0         0      9,787     011_l8_first_pass (L=8, 4 slack misses)
+012   09b7bdd   sign-off    +9.7       0.0       +7.1      0         0      7,156     012_rebuild (release 1.0 rebuilt)
+012   09b7bdd   sign-off    +9.7       0.0       +7.1      0         0      7,159     012_rebuild (release 1.1 rebuilt)
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
 
 2 RTL freeze
@@ -59,3 +67,12 @@ One RTL change followed the freeze. Commit 762b262 loads the tile and tag
 registers on every cycle, for the reason in run 007's record, and the bench,
 gate-level runs, equivalence and mutants were run again on it. The outline
 has stayed at its size at freeze since then.
+
+The L=8 derivative's RTL was frozen at commit 09b7bdd, whose sources run
+011 built through its first full pass. Its sources are release 1.0's RTL
+with the HOLD patch and ``tce_pkg::LANES`` set to 8, and no patch of its
+own. At freeze, 52% utilization at 1.6:1 gives a die of 198.72 x 125.28 um
+(24,895.6 um2) with a core of 194.40 x 120.96 um, and that die area is a
+goal of the derivative's sign-off configuration. Later RTL changes of the
+derivative need a reason from a report, a review or a failing test, and
+are made as a patch beside the HOLD patch.

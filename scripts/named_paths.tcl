@@ -12,9 +12,18 @@ read_db $::env(PATHS_ODB)
 foreach lib [concat [cell_libs SS] [macro_libs]] {
   read_liberty $lib
 }
-read_sdc [dict get $mode_sdcs $mode]
-set_wire_parasitics
-estimate_parasitics -placement
+
+# A routed database is timed with its extracted parasitics and built tree
+if {[info exists ::env(PATHS_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc [dict get $mode_sdcs $mode]
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PATHS_SPEF)
+} else {
+  read_sdc [dict get $mode_sdcs $mode]
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 
 # ============================================================================
 # Paths by name

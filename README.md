@@ -75,6 +75,43 @@ The plan also sets a flow checkpoint that is not a target of the
 specification: setup WNS at SS within -50 ps after placement. Run 008
 placed at -10.4 ps; the ECO does not place again.
 
+### L=8 derivative
+
+The derivative `thebe_tce_l8` (`make LANES=8`, configuration
+`signoff/thebe_tce_l8.toml`) is release 1.1's function at eight lanes, one
+code every 128 cycles, in its own outline of 198.72 x 125.28 um. It is
+the coming release 2.0 and is **not signed off**. Its RTL was frozen at
+commit 09b7bdd after its first full pass, run 011
+([runs/011_l8_first_pass.rst](runs/011_l8_first_pass.rst)), and its
+sign-off ended with four slack misses, all listed in `signoff/pending`.
+Releases 1.0 and 1.1 were rebuilt from the same sources to the byte in
+run 012 ([runs/012_rebuild.rst](runs/012_rebuild.rst)).
+
+What is closed and open for each level is given in the following table.
+
+| Level | Configuration | Figures from | Closed | Open |
+|---|---|---|---|---|
+| `thebe_tce` (release 1.0) | `signoff/thebe_tce.toml` | run 010, rebuilt in run 012 | every sign-off check and own check | no ATPG |
+| `thebe_tce_eco1` (release 1.1) | `signoff/thebe_tce_eco1.toml` | run 010, rebuilt in run 012 | every sign-off check and own check | no ATPG |
+| `thebe_tce_l8` (release 2.0, first pass) | `signoff/thebe_tce_l8.toml` | run 011 | bench, gate-level runs, equivalence, DRC, LVS, IR drop, power, rebuilt views, faults, goals, own checks | setup -0.24 ps at SS in func and bist (`code_ready` to `occupancy[6]_reg`), hold -4.3 ps at FF in shift (`scan_in[6]`), lanes not placed in two rows |
+
+The derivative's first pass gave the figures in the following table.
+
+| Target | Limit | L=8, run 011 |
+|---|---|---|
+| Throughput, L x cycles per block | at most 1,024 | 8 x 128 = 1,024 (bench `workload`) |
+| Lanes | exactly 8 | 8 |
+| BIST, start to done | under 2,000 cycles | 647 |
+| Cells, buffers and ties aside | ceiling 100,000 | 64,755 after synthesis |
+| Outline | 52% at 1.6:1 | 198.72 x 125.28 um (24,895.6 um2), 51.4% at the floorplan |
+| Setup slack, all modes and corners | at least 0 | -0.24 ps (func and bist, SS) |
+| Hold slack, all modes and corners | at least 0 | -4.3 ps (shift, FF) |
+| Static IR drop per rail | at most 2.5% | VDD 0.89%, VSS 0.92% |
+| Power at the workload | none given, about 70 mW planned | 58.5 mW |
+| Scan chains | 16, at most 800 flops | 16, 55 to 636, shift count 636 (`views/l8/thebe_tce.shift`) |
+| DRC and router markers | none beyond a stock block's | 0 and 0 |
+| Code latency | at most 8 cycles | 5 |
+
 ## Testing
 
 The test command is
@@ -92,6 +129,14 @@ CI also applies `eco/hold.patch` to a copy of the sources and runs the
 release 1.1 configuration's `lock`, `design`, `bench` (with the `hold` run),
 `coverage` and `mutants`, four-state reset and code latency on the patched
 RTL, and the abstract check on the committed 1.1 abstract.
+
+CI then builds the L=8 derivative's sources (`make LANES=8
+derivative-sources`) and runs its configuration's `lock`, `design`, `bench`
+and `coverage`, four-state reset and code latency, the lane tests of
+`tests/lane` with their failing cases (`make lane-tests lane-tests-fails`),
+and the check that the derivative's pin order equals its generator's
+output (`make derived-pins-check`). The derivative's mutants are left out
+of CI to keep it near 20 minutes, and were run in run 011m.
 
 `make signoff` rebuilds the block to GDS and views, runs every sign-off
 check, then the timing model check, the project's floorplan check on the
@@ -120,7 +165,9 @@ Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus
 Verilog, KLayout and Python 3, and the
 ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from
 `signoff run signoff/thebe_tce.toml` (release 1.0) and from
-`signoff run signoff/thebe_tce_eco1.toml` (release 1.1) counts as signed off.
+`signoff run signoff/thebe_tce_eco1.toml` (release 1.1) counts as signed off,
+and for the derivative only `SIGNOFF PASS` from
+`signoff run signoff/thebe_tce_l8.toml`.
 
 ## Repository
 
@@ -130,10 +177,12 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from
 | `tb/` | self-checking testbench and the macros' behavioural models |
 | `model/` | bit-exact reference model, ETC2 decoder, vector generator |
 | `tests/cases/` | vectors written by `model/gen_vectors.py`, bad inputs for checks |
+| `tests/lane/` | lane testbench against a cycle model, for the derivative's lane mutants |
 | `tests/faults/` | faults planted by the sign-off run in copies of the project |
 | `constraints/` | SDC by mode (func, bist, shift) and the pin order |
-| `views/` | committed hand-off views of release 1.0: LEF abstract, Liberty models, SDC by mode, pin order; `views/eco1/` those of release 1.1 |
+| `views/` | committed hand-off views of release 1.0: LEF abstract, Liberty models, SDC by mode, pin order; `views/eco1/` those of release 1.1; `views/l8/` those of the L=8 derivative with its shift procedure |
 | `eco/` | release 1.1: the RTL and bench change as a patch on a copy of the sources, and the bench's design file for it |
+| `derivatives/` | the L=8 derivative's design file, naming the patched copy that `make LANES=8` writes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the floorplan, scan, reset, code latency, abstract and timing model checks, estimates and pictures |
 | `signoff/` | sign-off configuration, locked limits, open items |
