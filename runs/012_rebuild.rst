@@ -18,8 +18,8 @@ pin view takes its header from the pin order source), ``flow/backend.mk``,
 releases still rebuild as released. A fresh clone of commit 09b7bdd, with
 an empty build folder and an empty HOME, ran ``make signoff THREADS=8
 SIGNOFF_ARGS=--release``, as run 010 did for release 1.1 at commit eadc258.
-The run shared the machine with the derivative's run 011 on the other
-cores.
+It took 136.6 minutes on 8 threads and exited 0, sharing the machine with
+the derivative's run 011 on the other cores.
 
 Every output was compared with run 010's, which is kept outside the
 repository. GDS files were compared with ``scripts/gds_compare.py``, which
