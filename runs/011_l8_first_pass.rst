@@ -94,7 +94,16 @@ over the east region by their connections, and their flop centroids
 88 um. The broadcast registers sit at x 69 um in the middle region, and
 the compare tree and packer beside the east pins in the south-east, with
 the planar fitter west of them. This pass kept that arrangement because
-every lane path met at placement.
+every lane path met at placement. One trial, outside the flow, put each
+lane's flops in a group with a fence of a quarter of the east region's
+width, lanes 0 to 3 in the south half and 4 to 7 in the north half, on the
+grid database. For the cells outside the groups the global placer counted
+the fenced area as taken (3,447 dummy instances, 16,599 um2 of fixed area)
+and stopped with ``[ERROR GPL-0301] Utilization 165.368 % exceeds 100%``,
+because the lanes' logic cells, which carry no lane name, had been left
+outside the groups. Fences for the rows need every lane
+cell in its group and a band for the compare tree between them, which
+this pass did not build.
 
 4 Clock tree and routing
 ========================

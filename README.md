@@ -84,7 +84,8 @@ the coming release 2.0 and is **not signed off**. Its RTL was frozen at
 commit 09b7bdd after its first full pass, run 011
 ([runs/011_l8_first_pass.rst](runs/011_l8_first_pass.rst)), and its
 sign-off ended with four slack misses, all listed in `signoff/pending`.
-Releases 1.0 and 1.1 were rebuilt from the same sources to the byte in
+A fresh clone of commit 09b7bdd rebuilt the databases and views of releases
+1.0 and 1.1 byte for byte equal to run 010's and signed both off again, in
 run 012 ([runs/012_rebuild.rst](runs/012_rebuild.rst)).
 
 What is closed and open for each level is given in the following table.
