@@ -47,6 +47,8 @@ SYNTH_RTL    := $(RTL_FILES)
 else ifneq ($(filter $(LANES),$(DERIVATIVES)),)
 VARIANT      := $(DESIGN)_l$(LANES)
 DERIVATIVE   := $(VARIANT)
+# The derivative's own RTL change, applied after the HOLD patch
+DERIVATIVE_PATCH := eco/$(VARIANT).patch
 ECO_SRC      := build/$(VARIANT)/src
 ECO_PATCHED  := $(ECO_SRC)/patched
 RTL_FILES    := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -74,6 +76,12 @@ SDC_FILES    := $(wildcard constraints/*.sdc)
 PIN_ORDER    := constraints/$(if $(DERIVATIVE),$(DERIVATIVE),$(DESIGN)).pins
 export VARIANT_SETTINGS := $(if $(DERIVATIVE),flow/$(DERIVATIVE).tcl)
 RUN_OPENROAD  = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+# Detailed routing takes 19 to 25 GB a level, so when levels build side by
+# side their routing stages take turns on one lock
+ROUTE_LOCK   ?=
+ROUTED_STAGES := 5_2_route 5_3_eco
+RUN_ROUTING   = $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(RUN_OPENROAD)
 
 .PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fails pin-order-fails clean clean-variant FORCE
 
@@ -117,7 +125,7 @@ ifneq ($(ECO_SRC),)
 eco-sources derivative-sources: $(ECO_PATCHED)
 
 $(ECO_SRC)/patch.sig: FORCE
-	$(call sign,$(DESIGN_FILES) $(ECO_BENCH) $(ECO_PATCH),$(if $(DERIVATIVE),lanes=$(LANES)))
+	$(call sign,$(DESIGN_FILES) $(ECO_BENCH) $(ECO_PATCH) $(DERIVATIVE_PATCH),$(if $(DERIVATIVE),lanes=$(LANES)))
 
 $(ECO_PATCHED): $(ECO_SRC)/patch.sig
 	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
@@ -125,6 +133,8 @@ $(ECO_PATCHED): $(ECO_SRC)/patch.sig
 	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_SRC)/patch.log \
 	  || { cat $(ECO_SRC)/patch.log; exit 1; }
 ifneq ($(DERIVATIVE),)
+	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $(DERIVATIVE_PATCH) >> $(ECO_SRC)/patch.log \
+	  || { cat $(ECO_SRC)/patch.log; exit 1; }
 	sed -i 's/^\( *localparam int LANES *= *\)[0-9]*;/\1$(LANES);/' $(ECO_SRC)/rtl/tce_pkg.sv
 	@grep -q '^ *localparam int LANES *= *$(LANES);' $(ECO_SRC)/rtl/tce_pkg.sv || { echo "LANES not set in $(ECO_SRC)/rtl/tce_pkg.sv"; exit 1; }
 endif
@@ -156,11 +166,11 @@ $(OUT)/$(1).sig: $(OUT)/$(3) FORCE
 	$$(call sign,$(OUT)/$(3) $(SETTINGS) flow/common.tcl flow/$(2).tcl $(4),)
 
 $(OUT)/$(1).odb: $(OUT)/$(1).sig
-	$(RUN_OPENROAD) flow/$(2).tcl > $(OUT)/$(1).log 2>&1 || { tail -20 $(OUT)/$(1).log; exit 1; }
+	$(if $(filter $(1),$(ROUTED_STAGES)),$$(RUN_ROUTING),$$(RUN_OPENROAD)) flow/$(2).tcl > $(OUT)/$(1).log 2>&1 || { tail -20 $(OUT)/$(1).log; exit 1; }
 	@cat $(OUT)/$(1).summary
 endef
 
-$(eval $(call stage,2_floorplan,floorplan,1_synth.v,flow/scan_swap.tcl $(SDC_FILES) $(PIN_ORDER) $(OUT)/1_synth.flops $(OUT)/1_synth.sync))
+$(eval $(call stage,2_floorplan,floorplan,1_synth.v,flow/scan_swap.tcl flow/lane_region.tcl $(SDC_FILES) $(PIN_ORDER) $(OUT)/1_synth.flops $(OUT)/1_synth.sync))
 $(eval $(call stage,3_pdn,pdn,2_floorplan.odb,))
 $(eval $(call stage,4_place,place,3_pdn.odb,flow/scan_stitch.tcl $(SDC_FILES)))
 
@@ -311,12 +321,27 @@ SIGNOFF      ?= signoff
 # Release 1.0 is rebuilt to GDS and views, then the release 1.1 ECO on its
 # routed database. Each is judged by the sign-off command with its own
 # configuration and by the project's own checks of what it does not measure.
+# The derivatives build beside them, each level at THREADS threads, and
+# their log is shown once both are done.
 SIGNOFF_ARGS ?=
 ECOS         := eco1
+SIDE_LOG     := build/signoff-derivatives.log
 
-signoff:
+# The kit's run-time copy is shared, so it is unpacked before the levels fork
+signoff: | $(KIT)/.unpacked
+	@$(MAKE) signoff-derivatives THREADS=$(THREADS) ROUTE_LOCK=build/.route.lock > $(SIDE_LOG) 2>&1 & side=$$!; \
+	  $(MAKE) signoff-releases THREADS=$(THREADS) ROUTE_LOCK=build/.route.lock; releases=$$?; \
+	  wait $$side; derivatives=$$?; \
+	  echo "==== derivatives ($(SIDE_LOG)) ===="; cat $(SIDE_LOG); \
+	  test $$releases = 0 || { echo "signoff: a release level failed"; exit 1; }; \
+	  test $$derivatives = 0 || { echo "signoff: a derivative level failed"; exit 1; }
+
+signoff-releases:
 	$(MAKE) signoff-level THREADS=$(THREADS)
 	@for eco in $(ECOS); do $(MAKE) signoff-level ECO=$$eco THREADS=$(THREADS) || exit 1; done
+
+signoff-derivatives:
+	@for lanes in $(DERIVATIVES); do $(MAKE) signoff-level LANES=$$lanes THREADS=$(THREADS) || exit 1; done
 
 signoff-level: gds views
 	$(SIGNOFF) run signoff/$(VARIANT).toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -325,7 +350,7 @@ signoff-level: gds views
 	$(MAKE) scan-sim xreset-sim code-latency THREADS=$(THREADS)
 	$(MAKE) -j2 macro-corners THREADS=$(THREADS)
 
-.PHONY: signoff signoff-level
+.PHONY: signoff signoff-level signoff-releases signoff-derivatives
 
 -include flow/sim.mk
 -include flow/estimate.mk
@@ -345,10 +370,11 @@ CI_OUT       := build/ci
 # and the abstract check on the committed abstract with its failing case.
 # Then the same on the release 1.1 sources: bench, coverage and mutants,
 # four-state reset, code latency and the committed 1.1 abstract. Then the
-# L=8 derivative's sources: bench and coverage, four-state reset and code
-# latency, the lane tests with their failing cases, and its pin order
-# against its generator. Each step stops the run
-# on failure.
+# L=8 derivative: bench and coverage, the entry release proof and netlist
+# count, the ingress and lane unit tests, each with its failing case, its
+# flow through placement and the early sign-off run on it, four-state reset
+# and code latency, its committed abstract and its pin order against its
+# generator. Each step stops the run on failure.
 ci:
 	@mkdir -p $(CI_OUT)
 	python3 model/test_model.py
@@ -366,9 +392,13 @@ ci:
 	$(MAKE) ECO=eco1 abstract-check-fails ABSTRACT=views/eco1/$(DESIGN).lef ABSTRACT_CASES=$(CI_OUT)/eco1
 	$(MAKE) LANES=8 derivative-sources
 	$(SIGNOFF) run signoff/thebe_tce_l8.toml --only lock,design,bench,coverage --out build/signoff/ci_l8_function -j $(THREADS)
+	$(MAKE) LANES=8 occupancy-equiv-fails code-ready-depth code-ready-depth-fails THREADS=$(THREADS)
+	$(MAKE) ingress-tests ingress-tests-fails lane-tests lane-tests-fails
+	$(MAKE) LANES=8 place THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/thebe_tce_l8.toml --early build/thebe_tce_l8/4_place.odb --out build/signoff/ci_l8_early -j $(THREADS)
 	$(MAKE) LANES=8 xreset-sim code-latency
-	$(MAKE) lane-tests lane-tests-fails
+	$(MAKE) LANES=8 abstract-check-fails ABSTRACT=views/l8/$(DESIGN).lef ABSTRACT_CASES=$(CI_OUT)/l8
 	$(MAKE) derived-pins-check
-	@echo "ci: 20 passed, 0 failed"
+	@echo "ci: 26 passed, 0 failed"
 
 .PHONY: ci

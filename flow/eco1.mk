@@ -20,7 +20,7 @@ $(OUT)/5_3_eco.odb $(OUT)/5_3_eco.scan $(OUT)/5_3_eco.cells &: $(OUT)/5_3_eco.si
 	@for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  echo "ECO_START=$(ECO_START) ECO_NETLIST=$(OUT)/1_synth.v $(RUN_OPENROAD) flow/eco1.tcl, run $$attempt"; \
 	  ECO_START=$(ECO_START) ECO_START_SCAN=$(ECO_START_SCAN) ECO_NETLIST=$(OUT)/1_synth.v \
-	    $(RUN_OPENROAD) flow/eco1.tcl > $(OUT)/5_3_eco.log 2>&1 && break; \
+	    $(RUN_ROUTING) flow/eco1.tcl > $(OUT)/5_3_eco.log 2>&1 && break; \
 	  cp $(OUT)/5_3_eco.log $(OUT)/5_3_eco.run$$attempt.log; \
 	  if ! grep -q 'DRT-1231' $(OUT)/5_3_eco.log || [ $$attempt -eq $(ECO_ATTEMPTS) ]; then \
 	    tail -20 $(OUT)/5_3_eco.log; exit 1; \

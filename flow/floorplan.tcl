@@ -345,6 +345,11 @@ place_ports_from $pin_order
 
 source flow/scan_swap.tcl
 
+# The swap makes every flop anew, so the lane region's group is formed after it
+if {[info exists lane_region_modules]} {
+  source flow/lane_region.tcl
+}
+
 # ============================================================================
 # Save
 # ============================================================================

@@ -25,3 +25,26 @@ endif
 pictures: $(PICTURES_ROUTED) $(PICTURES_PLACED) $(PICTURES_FLOPS) $(PICTURES_ECO)
 	RUN_OPENROAD="$(RUN_OPENROAD)" KLAYOUT=$(KLAYOUT) \
 	  scripts/layout_pictures.sh $(PICTURES_ROUTED) $(PICTURES_PLACED) $(PICTURES_FLOPS) $(PICTURES_DIR) $(PICTURES_ECO)
+
+# ============================================================================
+# Power density
+# ============================================================================
+
+# Sign-off's power per instance at the workload, on the final placement,
+# with the configuration's macro estimates added as sign-off adds them
+POWER_DIR    ?= $(OUT)/power_map
+POWER_FILE   ?= build/signoff/$(VARIANT)/power/instances.tsv
+POWER_CONFIG ?= signoff/$(VARIANT).toml
+POWER_TITLE  ?= $(VARIANT), workload at TT
+MACRO_MW      = $(shell python3 -c 'import tomllib; c = tomllib.load(open("$(POWER_CONFIG)", "rb")); \
+                print(" ".join(f"--macro-mw {k}={v}" for k, v in c["power"].get("macro_mw", {}).items()))')
+
+.PHONY: power-map
+
+power-map: $(PICTURES_ROUTED) $(PICTURES_FLOPS)
+	@mkdir -p $(POWER_DIR)
+	@test -s $(POWER_FILE) || { echo "no power per instance in $(POWER_FILE): run sign-off first"; exit 1; }
+	POWER_MAP_ODB=$(PICTURES_ROUTED) POWER_MAP_FLOPS=$(PICTURES_FLOPS) POWER_MAP_DATA=$(POWER_DIR)/placement.tsv \
+	  $(RUN_OPENROAD) scripts/power_map.tcl > $(POWER_DIR)/export.log 2>&1 || { tail -5 $(POWER_DIR)/export.log; exit 1; }
+	python3 scripts/power_map.py --placement $(POWER_DIR)/placement.tsv --power $(POWER_FILE) \
+	  --png $(POWER_DIR)/power_map.png --title "$(POWER_TITLE)" $(MACRO_MW) | tee $(POWER_DIR)/power_map.txt

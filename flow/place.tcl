@@ -29,6 +29,15 @@ global_placement \
   -pad_left $place_pad_global \
   -pad_right $place_pad_global
 
+# The lane region holds its cells through global placement only, so that
+# repair, port and clock buffers are legalized beside their loads
+set lane_group [$block findGroup lanes]
+if {$lane_group ne "NULL"} {
+  set lane_region [$lane_group getRegion]
+  odb::dbGroup_destroy $lane_group
+  odb::dbRegion_destroy $lane_region
+}
+
 estimate_parasitics -placement
 repair_design
 report_worst_slack -max

@@ -1,6 +1,6 @@
 # ============================================================================
 # tests.mk
-# Lane unit tests on the L=8 derivative's sources
+# Unit tests and checks on the L=8 derivative's sources
 # ============================================================================
 
 L8_RTL       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("derivatives/thebe_tce_l8.json"))["files"]))')
@@ -43,4 +43,100 @@ lane-tests-fails:
 	  grep -q "^FAIL seed [0-9]* lane 4 $$port differs" $$case/lane_tests.log \
 	    || { echo "$$fault: lane 4 did not fail on $$port"; exit 1; }; \
 	  echo "the lane tests failed on $$fault, lane 4 $$port, as they must"; \
+	done
+
+# ============================================================================
+# Entry release patch
+# ============================================================================
+
+# The ingress before the derivative's own patch is the patched copy with the
+# patch taken back out, so both sides come from the sources that synthesis reads
+OCCUPANCY    := build/cases/occupancy
+L8_SRC       := build/thebe_tce_l8/src
+
+.PHONY: occupancy-equiv occupancy-equiv-fails code-ready-depth code-ready-depth-fails
+
+occupancy-equiv:
+	@mkdir -p $(OCCUPANCY)
+	@test -s $(L8_SRC)/rtl/tce_ingress.sv || { echo "no $(L8_SRC): run make LANES=8 derivative-sources"; exit 1; }
+	cp $(L8_SRC)/rtl/tce_ingress.sv $(OCCUPANCY)/gate.sv
+	cp $(L8_SRC)/rtl/tce_ingress.sv $(OCCUPANCY)/gold.sv
+	sed 's#[ab]/rtl/tce_ingress.sv#gold.sv#' eco/thebe_tce_l8.patch | patch -R -p0 -d $(OCCUPANCY) > $(OCCUPANCY)/patch.log
+	EQUIV_PACKAGE=$(L8_SRC)/rtl/tce_pkg.sv EQUIV_GOLD=$(OCCUPANCY)/gold.sv EQUIV_GATE=$(OCCUPANCY)/gate.sv \
+	  $(YOSYS) -c scripts/occupancy_equiv.tcl > $(OCCUPANCY)/equiv.log 2>&1 || { tail -5 $(OCCUPANCY)/equiv.log; exit 1; }
+	@grep -q 'Equivalence successfully proven' $(OCCUPANCY)/equiv.log
+	@echo "the ingress equals its form before the entry release patch"
+
+# A release that ignores the skip after a flush must fail the proof
+occupancy-equiv-fails: occupancy-equiv
+	sed 's/release_armed   = accept_owns_entry && !skip_accept_q;/release_armed   = accept_owns_entry;/' \
+	  $(OCCUPANCY)/gate.sv > $(OCCUPANCY)/no_skip.sv
+	@! cmp -s $(OCCUPANCY)/gate.sv $(OCCUPANCY)/no_skip.sv || { echo "the fault did not apply"; exit 1; }
+	@if EQUIV_PACKAGE=$(L8_SRC)/rtl/tce_pkg.sv EQUIV_GOLD=$(OCCUPANCY)/gold.sv EQUIV_GATE=$(OCCUPANCY)/no_skip.sv \
+	    $(YOSYS) -c scripts/occupancy_equiv.tcl > $(OCCUPANCY)/no_skip.log 2>&1; then \
+	  echo "the proof passed a release without the skip"; exit 1; \
+	fi
+	@grep -q 'Unproven .*release_entry' $(OCCUPANCY)/no_skip.log || { tail -5 $(OCCUPANCY)/no_skip.log; exit 1; }
+	@echo "the proof failed on a release without the skip, as it must"
+
+# At most three cells from code_ready to each occupancy D pin in the
+# derivative's netlist: the valid gate, the armed gate and the select
+CODE_READY_CELLS := 3
+
+code-ready-depth: build/thebe_tce_l8/1_synth.v
+	python3 scripts/code_ready_depth.py $< $(KIT) $(CODE_READY_CELLS)
+
+# The derivative synthesized without its own patch must fail the count
+UNPATCHED    := build/cases/unpatched
+
+code-ready-depth-fails: | $(KIT)/.unpacked
+	@rm -rf $(UNPATCHED); mkdir -p $(UNPATCHED)
+	@for file in $(DESIGN_FILES) $(ECO_BENCH); do mkdir -p $(UNPATCHED)/$$(dirname $$file); cp $$file $(UNPATCHED)/$$file; done
+	patch -p1 --batch -d $(UNPATCHED) < eco/hold.patch > $(UNPATCHED)/patch.log
+	sed -i 's/^\( *localparam int LANES *= *\)[0-9]*;/\18;/' $(UNPATCHED)/rtl/tce_pkg.sv
+	RESULT_DIR=$(UNPATCHED) LANES=8 VARIANT_SETTINGS=flow/thebe_tce_l8.tcl \
+	  SYNTH_FILES="$(addprefix $(UNPATCHED)/,$(DESIGN_FILES))" \
+	  $(YOSYS) -c flow/synth.tcl > $(UNPATCHED)/1_synth.log 2>&1 || { tail -5 $(UNPATCHED)/1_synth.log; exit 1; }
+	@if python3 scripts/code_ready_depth.py $(UNPATCHED)/1_synth.v $(KIT) $(CODE_READY_CELLS) > $(UNPATCHED)/depth.log 2>&1; then \
+	  cat $(UNPATCHED)/depth.log; echo "the count passed the unpatched netlist"; exit 1; \
+	fi
+	@cat $(UNPATCHED)/depth.log
+	@grep -q '^FAIL code_ready reaches an occupancy D pin through' $(UNPATCHED)/depth.log
+	@echo "the count failed on the unpatched netlist, as it must"
+
+# ============================================================================
+# Ingress against its cycle model
+# ============================================================================
+
+INGRESS_RTL    = $(filter %/tce_pkg.sv,$(L8_RTL)) $(filter %/tce_ingress.sv,$(L8_RTL))
+INGRESS_TESTS := build/tests/ingress
+
+.PHONY: ingress-tests ingress-tests-fails
+
+ingress-tests:
+	scripts/ingress_tests.sh $(INGRESS_TESTS)/l8 $(INGRESS_RTL)
+
+# The tests must fail on a scratch copy of the ingress with each fault, in
+# every run, in the named sequence and there on the named port alone
+INGRESS_FAULTS := ingress_skip_on_accept:double_flush:discard_count
+
+ingress-tests-fails:
+	@for entry in $(INGRESS_FAULTS); do \
+	  fault=$${entry%%:*}; rest=$${entry#*:}; sequence=$${rest%%:*}; port=$${rest#*:}; \
+	  case=$(INGRESS_TESTS)/$$fault; log=$$case/ingress_tests.log; \
+	  rm -rf $$case; mkdir -p $$case/rtl; \
+	  cp $(INGRESS_RTL) $$case/rtl/ || exit 1; \
+	  patch -p1 --batch -d $$case < tests/faults/$$fault.patch > $$case/patch.log || { cat $$case/patch.log; exit 1; }; \
+	  if scripts/ingress_tests.sh $$case $(addprefix $$case/rtl/,$(notdir $(INGRESS_RTL))) > $$log 2>&1; then \
+	    echo "the ingress tests passed $$fault"; exit 1; \
+	  fi; \
+	  grep -E '^(PASS|FAIL) |^seed ' $$log; \
+	  seeds=$$(grep -c '^seed ' $$log); \
+	  failed=$$(grep -c '^seed [0-9]*: [0-9]* passed, [1-9][0-9]* failed$$' $$log); \
+	  test $$seeds -gt 0 && test $$failed = $$seeds || { echo "$$fault: not every run of the ingress tests failed"; exit 1; }; \
+	  test $$seeds = $$(grep -c "^FAIL seed [0-9]* cycle [0-9]* $$port differs: .*, in $$sequence, " $$log) \
+	    || { echo "$$fault: $$sequence did not fail on $$port in every run"; exit 1; }; \
+	  ! grep "^FAIL seed [0-9]* cycle [0-9]* [a-z_]* differs: .*, in $$sequence, " $$log | grep -v " $$port differs" \
+	    || { echo "$$fault: $$sequence failed on a port other than $$port"; exit 1; }; \
+	  echo "the ingress tests failed on $$fault, $$sequence $$port, as they must"; \
 	done

@@ -9,3 +9,8 @@
 
 set die_size              {198.72 125.28}
 set pin_order             constraints/thebe_tce_l8.pins
+
+# Lanes and compare tree held together in the north-east of the east region
+# through global placement, beside the thermal sensor keep-out
+set lane_region_modules   {tce_lane tce_compare}
+set lane_region_column    6.48

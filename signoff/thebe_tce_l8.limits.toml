@@ -102,3 +102,9 @@ max = 128
 [[goal]]
 figure = "bench_bist_cycles"
 max = 1999
+
+# Outline at the derivative's RTL freeze: 52% utilization at 1.6:1 gives a
+# 198.72 x 125.28 um die (24,895.6 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 24900

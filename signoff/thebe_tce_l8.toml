@@ -245,13 +245,3 @@ build   = "python3 tests/cases/swap_scan_flops.py $out/4_place.scan 7 $out/4_pla
 command = "SCAN_ODB=$out/6_final.odb SCAN_RECORD=$out/4_place.scan SCAN_OUT=$views/swapped.scan openroad -no_init -no_splash -exit -threads 4 scripts/scan_chains.tcl"
 says    = "FAIL chain  7 flop"
 needs   = ["$out/6_final.odb"]
-
-# ============================================================================
-# Outline
-# ============================================================================
-
-# Outline at RTL freeze: 52% utilization at 1.6:1 gives a 198.72 x 125.28 um
-# die (24,895.6 um2)
-[[goal]]
-figure = "die_area_um2"
-max    = 24900
