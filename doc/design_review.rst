@@ -165,3 +165,39 @@ run or test that covers it.
     split over two cycles would raise the base to 6,              late load gives max 9.
     and the fault would no longer give that text.
 ==  ==================================================  ========  ================================================  ==========================================
+
+6 Release 2.0 closure review
+============================
+
+The derivative's first full pass, run 011, ended with two slack misses and
+a placement that left the lanes away from the thermal sensor keep-out. The
+findings on the closure plan are listed in the following table, each with
+the run or test that covers it.
+
+==  ==================================================  ========  ================================================  ==========================================
+#   Failing case                                        Severity  Fix                                               Covered by
+==  ==================================================  ========  ================================================  ==========================================
+25  Flat synthesis sees ``code_ready`` as early as any  medium    ``eco/thebe_tce_l8.patch`` forms both next        ``make LANES=8 occupancy-equiv-fails``
+    flop output, so a select-last form of the                     occupancy counts without ``code_ready``, in       (Yosys proof of the ingress before and
+    occupancy update could be folded back into the                nets kept through synthesis, and                  after, which fails on a release without
+    carry chain and miss at sign-off again, while                 ``code_ready`` selects between them last.         the skip), ``make LANES=8
+    the proof and the testbench still pass.                       ``scripts/code_ready_depth.py`` counts the cells  code-ready-depth-fails`` (3 cells on the
+                                                                  from ``code_ready`` to each ``occupancy`` D pin   patched netlist, 12 on the unpatched one,
+                                                                  in the mapped netlist.                            which fails as it must), and the path
+                                                                                                                    timed at placement in run 013
+26  The plan blamed the scan input hold miss on hold    medium    The gap was measured on run 011's database:       the gap table of run 013's record, and
+    repair against functional constraints alone. The              the global-route estimate that the routing        the scan port hold slack at TT and FF
+    flow already repairs every scan input with a                  stage repairs against reads ``scan_in[6]``        from sign-off's reports before (run 011)
+    10 ps margin, so a shift-mode repair in the                   20.4 ps better at FF than the extraction does,    and after (run 013)
+    clock tree or routing stage would not have                    while the port delay reference and the corner
+    closed ``scan_in[6]``.                                        add under 1 ps. The closing stage of the
+                                                                  derivative repairs hold on its extraction
+                                                                  after the threshold swaps, mode by mode at TT
+                                                                  and FF, then places, routes and extracts again.
+27  The thermal sensor keep-out was to sit beside the   medium    The lanes and the compare tree are held in the    ``make LANES=8 power-map`` on run 011's
+    hottest logic, but run 011 placed the ingress tag             north-east of the east region by one region       and run 013's final databases, with the
+    store along the north edge beside it, about 30 um             through global placement                          hottest tiles against the keep-out in
+    from the nearest lane centroid. No power-density              (``flow/lane_region.tcl``), and a power-density   run 013's record, the block
+    map had been made.                                            map at the workload places the hottest tiles.     specification's floorplan section and the
+                                                                                                                    integration notes
+==  ==================================================  ========  ================================================  ==========================================

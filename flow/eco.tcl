@@ -89,6 +89,8 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   }
 }
 
+if {[info exists eco_hold_repair] && $eco_hold_repair} { source flow/eco_hold.tcl }
+
 # ============================================================================
 # Save
 # ============================================================================

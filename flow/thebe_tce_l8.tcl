@@ -10,7 +10,19 @@
 set die_size              {198.72 125.28}
 set pin_order             constraints/thebe_tce_l8.pins
 
+# ============================================================================
+# Placement
+# ============================================================================
+
 # Lanes and compare tree held together in the north-east of the east region
-# through global placement, beside the thermal sensor keep-out
+# through global placement, beside the thermal sensor keep-out. The column
+# along the east edge is left to the packer and the port buffers.
 set lane_region_modules   {tce_lane tce_compare}
 set lane_region_column    6.48
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Hold repair after the threshold swaps, at TT and FF in every mode
+set eco_hold_repair       1
