@@ -861,9 +861,18 @@ east           7,735.1     116.88 um wide
 south strip    729.8       7.29 um high
 =============  ==========  ==================
 
-The east region holds the eight lanes in two rows of four, one row on each
-side of the pixel broadcast, with the compare tree between the rows and the
-packer beside the east pins. The west and middle macro columns are placed
+The lanes and the compare tree are held together in the north-east of the
+east region by one placement region, from the top of the core down, across
+the east region less a 6.48 um column along the east edge. The column and
+the strip below the region are left to the packer, beside the east pins, and
+to the port buffers. The region holds each lane's and the compare tree's
+flops with the logic of their cones, by the rule of the region areas, and
+takes their share of the free core area, so that both sides of its edge are
+placed at the same density. It binds global placement only, and repair,
+port and clock buffers are legalized beside their loads. Per-lane rows
+are not used. The timing-driven placer meets the broadcast and the compare
+tree without them (run 011), and a fence for each lane would need the lane
+names kept through synthesis. The west and middle macro columns are placed
 as in release 1.0, and the taller die gives their channels more room. The
 keep-out stays 17 x 17 um in the north-east corner (x 181.72 to 198.72 um,
 y 108.28 to 125.28 um), beside the lanes. The power grid and the clock tree
@@ -987,8 +996,41 @@ still rebuild byte for byte after a derivative build.
 ----------------
 
 The derivative's RTL was frozen at commit 09b7bdd, after its first full
-pass (run 011). It has no RTL patch of its own beside the HOLD patch. At
-freeze the die is 198.72 x 125.28 um (24,895.6 um2) and the core 194.40 x
-120.96 um, and the die area joins the derivative's sign-off goals. A later
-RTL change of the derivative needs a reason from a report, a review or a
-failing test.
+pass (run 011). At freeze the die is 198.72 x 125.28 um (24,895.6 um2) and
+the core 194.40 x 120.96 um, and the die area joins the specification's
+limits of the derivative. A later RTL change of the derivative needs a
+reason from a report, a review or a failing test. One such change was made
+in closure (section 17.11), and the outline stays as frozen.
+
+17.11 Closure
+-------------
+
+Run 011 missed setup by 0.24 ps at SS on ``code_ready`` to
+``occupancy[6]_reg``, because ``code_ready`` entered the seven-bit
+occupancy update at the head of its carry chain after the 500 ps input
+budget and about 70 ps of wire from the east pin. The derivative's own
+patch, ``eco/thebe_tce_l8.patch``, forms the next occupancy with and
+without an entry release from the flops alone, and ``code_ready`` selects
+between them last. The function is unchanged cycle for cycle, which a
+Yosys proof of the ingress before and after shows. Both next values are
+kept nets, so that flat synthesis cannot fold the select back into the
+carry, and the mapped netlist has 3 cells from ``code_ready`` to each
+``occupancy`` D pin, against 12 before. The patch touches no testbench
+file.
+
+Run 011 also missed hold in shift by 4.3 ps at FF on ``scan_in[6]``. The
+routing stage repairs hold against global-route estimates, which read that
+path 20.4 ps better than the extraction does. The derivative's closing
+stage therefore repairs hold again on its own extraction, after the
+threshold swaps, at TT and FF in each mode with that mode's constraints,
+then places and routes the changed cells, extracts again and times every
+mode and corner. Releases 1.0 and 1.1 do not take this step.
+
+The lanes and the compare tree are held in the north-east of the east
+region as section 17.4 describes. In run 011 the cells along the north
+edge beside the keep-out were the ingress tag store (1,536 flops of
+``u_ingress.tag_q``), stretched across the die between the ``tile_tag``
+pins on the west edge and the ``code_tag`` pins on the east edge, both at
+y 90 to 106 um. The region moves it out of the east region. The hottest
+tile of the final layout, at the workload and with the specification's
+macro power estimates, is given in the integration notes (section 12).

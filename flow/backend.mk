@@ -16,7 +16,7 @@ COMMITTED    := views$(if $(ECO),/$(ECO))$(if $(DERIVATIVE),/l$(LANES))
 $(eval $(call stage,5_1_cts,cts,4_place.odb,$(SDC_FILES)))
 $(eval $(call stage,5_2_route,route,5_1_cts.odb,$(SDC_FILES)))
 ifeq ($(ECO),)
-$(eval $(call stage,5_3_eco,eco,5_2_route.odb,flow/extract.tcl $(SDC_FILES)))
+$(eval $(call stage,5_3_eco,eco,5_2_route.odb,flow/extract.tcl flow/eco_hold.tcl $(SDC_FILES)))
 else
 include flow/$(ECO).mk
 endif

@@ -267,14 +267,17 @@ set hold_spef $hold_dir/5_2_route.spef
 # The detailed router also reroutes neighbours of the changed nets, clock
 # trunks among them, which moved the clock arrivals by up to 0.9 ps in run
 # 011. Late paths at SS in func and bist then take eco.tcl's threshold swaps
-# again, which keep the wiring as it is.
+# again, which keep the wiring as it is. They take every path under 3 ps,
+# since sign-off read run 011's last path 1.3 ps below this extraction and
+# the swaps before this stage stop at zero slack.
+set swap_margin_ps 3
 set hold_swaps 0
 foreach mode {func bist} {
   read_mode [dict get $mode_sdcs $mode] $hold_spef
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
     set cells [dict create]
     foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
-                        -endpoint_path_count 1 -slack_max $setup_margin_ps] {
+                        -endpoint_path_count 1 -slack_max $swap_margin_ps] {
       foreach pin [[$path_end path] pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst ne "NULL" && ![string match clkbuf* [$inst getName]]} {

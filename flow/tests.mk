@@ -140,3 +140,14 @@ ingress-tests-fails:
 	    || { echo "$$fault: $$sequence failed on a port other than $$port"; exit 1; }; \
 	  echo "the ingress tests failed on $$fault, $$sequence $$port, as they must"; \
 	done
+
+# ============================================================================
+# Scan port hold
+# ============================================================================
+
+# Hold slack of every scan input and output in shift at TT and FF, from the
+# sign-off run of the level
+.PHONY: scan-port-hold
+
+scan-port-hold:
+	python3 scripts/scan_port_hold.py build/signoff/$(VARIANT)
