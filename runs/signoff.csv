@@ -36,17 +36,17 @@ thebe_tce_eco1,wire_length_um,287668
 thebe_tce_l8,bench_bist_cycles,647
 thebe_tce_l8,bench_cycles_per_block,128
 thebe_tce_l8,bench_lanes,8
-thebe_tce_l8,cell_area_um2,9787.28
+thebe_tce_l8,cell_area_um2,9852.83
 thebe_tce_l8,core_area_um2,23514.6
 thebe_tce_l8,die_area_um2,24895.6
 thebe_tce_l8,excepted_endpoints,512
 thebe_tce_l8,exceptions,27
-thebe_tce_l8,hold_slack_ns,-0.004325
+thebe_tce_l8,hold_slack_ns,0.007479
 thebe_tce_l8,lane_cycles_per_block,1024
 thebe_tce_l8,max_delays_ns,5
 thebe_tce_l8,period_ns,1
-thebe_tce_l8,power_mw,58.5343
-thebe_tce_l8,setup_slack_ns,-0.000237
-thebe_tce_l8,synth_cells,70716
+thebe_tce_l8,power_mw,58.8505
+thebe_tce_l8,setup_slack_ns,0.005072
+thebe_tce_l8,synth_cells,70767
 thebe_tce_l8,timed_endpoints,60892
-thebe_tce_l8,wire_length_um,391479
+thebe_tce_l8,wire_length_um,447993

@@ -340,7 +340,7 @@ def nice_ceiling(value):
     return 10 * magnitude
 
 
-def draw(grid, die, keepout, macros, hottest, title, path):
+def draw(grid, die, keepout, macros, hottest, title, path, logic_only=False):
     scale = 5
     margin = 40
     top = 70
@@ -356,11 +356,12 @@ def draw(grid, die, keepout, macros, hottest, title, path):
     def py(y):
         return top + (die_y2 - y) * scale
 
-    peak = nice_ceiling(max(grid.density(column, row) for row in range(grid.rows) for column in range(grid.columns)))
+    peak = nice_ceiling(max(grid.density(column, row, logic_only)
+                            for row in range(grid.rows) for column in range(grid.columns)))
     for row in range(grid.rows):
         for column in range(grid.columns):
             x1, y1, x2, y2 = grid.box(column, row)
-            picture.rectangle(px(x1), py(y2), px(x2), py(y1), ramp(grid.density(column, row) / peak))
+            picture.rectangle(px(x1), py(y2), px(x2), py(y1), ramp(grid.density(column, row, logic_only) / peak))
 
     for x1, y1, x2, y2 in macros:
         picture.frame(px(x1), py(y2), px(x2), py(y1), MACRO_BLUE, 2)
@@ -376,7 +377,8 @@ def draw(grid, die, keepout, macros, hottest, title, path):
         picture.text(px(x1) + 5, py(y2) + 5, str(rank), MARK_GREEN)
 
     picture.text(margin, 12, title)
-    picture.text(margin, 36, f"{grid.tile:g} um tiles, macros blue, keep-out red, hottest {len(hottest)} green")
+    content = "logic only" if logic_only else "logic and macros"
+    picture.text(margin, 36, f"{content}, {grid.tile:g} um tiles, macros blue, keep-out red, hottest {len(hottest)} green")
     picture.text(margin, top + map_height + 12, f"die {die_x2 - die_x1:.2f} x {die_y2 - die_y1:.2f} um")
 
     bar_x = margin + map_width + 30
@@ -478,7 +480,9 @@ for name, (master, x, y, width, height, unit) in instances.items():
     grid.add(x, y, width, height, power[name][4], f"macro {unit}" if is_macro else unit, is_macro)
 
 hottest = print_tiles(grid, keepout, False, f"Hottest {HOTTEST} tiles of {grid.tile:g} um")
-print_tiles(grid, keepout, True, f"Hottest {HOTTEST} tiles of {grid.tile:g} um, logic only (macros left out)")
+hottest_logic = print_tiles(grid, keepout, True, f"Hottest {HOTTEST} tiles of {grid.tile:g} um, logic only (macros left out)")
 print_units(instances, power)
 os.makedirs(os.path.dirname(os.path.abspath(arguments.png)), exist_ok=True)
 draw(grid, die, keepout, macros, hottest, arguments.title, arguments.png)
+logic_png = os.path.splitext(arguments.png)[0] + "_logic.png"
+draw(grid, die, keepout, macros, hottest_logic, arguments.title, logic_png, logic_only=True)
