@@ -540,22 +540,119 @@ The following items rest on estimates or stay open.
 =============================
 
 The derivative ``thebe_tce_l8`` has the ports, registers and modes of
-release 1.1 in an outline of its own. It is not signed off. Its figures
-below come from run 011, its first full pass, of commit 09b7bdd, and its
-sign-off state is given in the run record.
+release 1.1 in an outline of its own, with eight lanes and one code every
+128 cycles. It was signed off in run 013 (``SIGNOFF PASS thebe_tce_l8: 30
+passed``), with the inputs of commit becf90a, and every figure below comes
+from that run. The identifier register reads 0x54434502 at both lane
+counts, so software cannot tell L from the block. The chip's own
+configuration must give it.
 
 12.1 Outline and pins
 ---------------------
 
 The die is 198.72 x 125.28 um (24,895.6 um2) with a core of 194.40 x
-120.96 um. The keep-out keeps its size and rules (section 3) in the
-north-east corner, at x 181.72 to 198.72 um and y 108.28 to 125.28 um.
-Every port keeps its edge, order and layer from release 1.1, at an offset
-scaled to the longer edges, as the pin order ``constraints/thebe_tce_l8.pins``
-gives it. The derivative's committed views are under ``views/l8/`` and are
-built by ``make LANES=8 views`` under ``build/views_l8``.
+120.96 um, and 51.5% of the core is taken at the floorplan. The keep-out
+keeps its size and rules (section 3) in the north-east corner, at x 181.72
+to 198.72 um and y 108.28 to 125.28 um. Every port keeps its edge, order
+and layer from release 1.1. Its offset is the release's scaled by the ratio
+of the edge lengths and put on its layer's track, as the pin order
+``constraints/thebe_tce_l8.pins`` gives it. The derivative's committed
+views are under ``views/l8/`` and are built by ``make LANES=8 views``
+under ``build/views_l8``.
 
-12.2 Scan
+12.2 Clocks
+-----------
+
+The mean clock arrival at the registers and the skew among the port
+registers are given in the following table, from sign-off's clock check.
+The chip balances its own tree to the mean arrival, which the port budgets
+count from.
+
+============  ======  ================  =====================
+Clock         Corner  Mean arrival      Port register skew
+============  ======  ================  =====================
+``core_clk``  SS      257.2 ps          17.3 ps
+``core_clk``  FF      153.9 ps          10.6 ps
+``reg_clk``   SS      75.4 ps           1.5 ps
+``reg_clk``   FF      43.7 ps           1.2 ps
+============  ======  ================  =====================
+
+Sign-off measured 38.7 ps of clock skew between launching and capturing
+registers and 33.0 ps of clock pin slew at TT.
+
+12.3 Port timing and models
+---------------------------
+
+The port budgets are those of section 5.1. The Liberty models at SS and FF
+and their min-delay companions are in ``views/l8/`` and are read as section
+5.2 describes. What they give at the worst port of each interface is listed
+in the following table, from the model check of run 013, with the block's
+own timing under its 5% derates beside it.
+
+==========  ===============================  ==========  ===========  ==========  ===========
+Interface   Figure                           Model, SS   Block, SS    Model, FF   Block, FF
+                                                         with OCV                 with OCV
+==========  ===============================  ==========  ===========  ==========  ===========
+tile        input setup                      229.4 ps    262.1 ps     112.4 ps    131.5 ps
+tile        input hold                       147.8 ps    164.7 ps     106.5 ps    117.0 ps
+tile        ``tile_ready``, longest          621.8 ps    657.4 ps     360.6 ps    383.4 ps
+tile        ``tile_ready``, shortest         515.2 ps    489.4 ps     312.6 ps    296.9 ps
+code        ``code_ready`` setup             81.7 ps     106.7 ps     24.3 ps     38.7 ps
+code        ``code_ready`` hold              105.3 ps    124.2 ps     81.1 ps     92.0 ps
+code        outputs, longest                 512.9 ps    543.0 ps     274.9 ps    295.5 ps
+code        outputs, shortest                346.0 ps    328.7 ps     202.1 ps    192.0 ps
+register    input setup                      256.0 ps    273.2 ps     128.3 ps    137.7 ps
+register    input hold                       15.3 ps     20.7 ps      14.7 ps     17.8 ps
+register    outputs, longest                 281.6 ps    296.5 ps     138.7 ps    146.5 ps
+register    outputs, shortest                205.6 ps    195.3 ps     110.7 ps    105.2 ps
+reset       recovery, worst                  -58.3 ps    -54.3 ps     -35.1 ps    -32.5 ps
+BIST        ``bist_start`` setup             -201.2 ps   -189.0 ps    -130.0 ps   -122.3 ps
+BIST        ``bist_done``, ``bist_fail``,    462.0 ps    486.3 ps     253.4 ps    267.4 ps
+            longest
+scan        ``scan_out``, longest            637.5 ps    670.0 ps     376.9 ps    396.4 ps
+scan        ``scan_out``, shortest           270.7 ps    257.1 ps     141.0 ps    134.0 ps
+==========  ===============================  ==========  ===========  ==========  ===========
+
+The ``code_ready`` setup time is 100 ps shorter than release 1.1's at SS,
+because ``code_ready`` now selects between two precomputed occupancy counts
+(block specification, section 17.11). The macro paths have typical views
+only. ``make LANES=8 macro-corners`` estimates them with the kit's scaled
+ratios at +41.1 ps of setup at SS and +21.7 ps of hold at FF in func,
+against +67.9 ps and +9.1 ps under the sign-off constraints. Both are
+estimates until the macros have views at SS and FF.
+
+12.4 Power, IR drop and heat
+----------------------------
+
+At the L=8 workload (128 cycles a block) the block takes 58.9 mW at TT, of
+which 29.5 mW are the macros' power estimates and 6.1 mW the clock tree.
+The static IR drop is 0.90% on VDD and 0.93% on VSS, both worst at a macro.
+The power density in 10 um tiles, with the macro estimates added, is shown
+in ``runs/013_l8_power_map.png``, and the logic alone in
+``runs/013_l8_power_map_logic.png``. The hottest tiles are given in the
+following table.
+
+=============================  ==============  ========  ================
+Tile                           Centre          W/mm2     From keep-out
+=============================  ==============  ========  ================
+hottest, a candidate-bank      (45, 35) um     10.9      155 um
+macro (estimate)
+hottest logic, tile buffer     (25, 95) um     3.31      157 um
+write data registers
+hottest lane tile              (185, 35) um    2.56      73 um south
+lane tile nearest the          (155, 95) um    2.24      30 um
+keep-out
+=============================  ==============  ========  ================
+
+The macro columns are the hottest only because of their power estimate,
+three quarters of which is the macro model's fixed leakage. The lanes and
+the compare tree fill the east region up to the keep-out and take 14.8 of
+the 29.3 mW of logic power, so the keep-out sits at the corner of the
+largest warm area. The hottest logic tile, however, is in the west channel
+between the input-buffer macros, 157 um from the keep-out. A thermal sensor
+in the keep-out reads the lane array and not the block's hottest point.
+
+12.5 Scan
 ---------
 
 The derivative's 9,589 scan flops are stitched into 16 chains by the rules
@@ -576,4 +673,17 @@ of 500. The count is given in the hand-off view ``views/l8/thebe_tce.shift``
 as ``shift_clocks 636``. The 500-clock procedure of releases 1.0 and 1.1
 leaves 136 flops of each of chains 0 to 13 unloaded and must not be used.
 The shift simulation (``make LANES=8 scan-sim``) reads the count from that
-view and fails on any chain longer than it.
+view and fails on any chain longer than it. Every scan input and output
+meets hold in shift by at least 7.9 ps at TT and FF.
+
+12.6 Open items and estimates
+-----------------------------
+
+- No ATPG was run on the derivative.
+- The macro timing and power figures are estimates (sections 12.3 and
+  12.4).
+- The hottest logic tile is not beside the thermal sensor keep-out
+  (section 12.4).
+- The release run that rebuilds all three levels together has not been
+  made, so run 013's database has not yet been shown to rebuild byte for
+  byte.

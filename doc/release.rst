@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release.rst
-.. Thebe-TCE release notes, releases 1.0 and 1.1
+.. Thebe-TCE release notes, releases 1.0, 1.1 and 2.0
 .. ============================================================================
 
 ==========================
@@ -21,6 +21,10 @@ and ended in ``SIGNOFF PASS`` for both. Section 7 describes it. The commits
 after eadc258 add only these notes, the README's status, the run's record
 and one make rule outside the build and sign-off (``make worst-paths`` reads
 the parasitics of its own level's sign-off run).
+
+Release 2.0 is the L=8 derivative ``thebe_tce_l8``, closed to ``SIGNOFF
+PASS`` in run 013 and not yet cut, because the release run that rebuilds
+all three levels together has not been made. Section 8 describes it.
 
 Releases are named by their commit on main, which holds no tags. They
 are listed in the following table.
@@ -265,3 +269,97 @@ with a picture of the ECO's cells.
 signoff/pending is empty. The weaknesses of section 6 stand for 1.1. The
 ``tile_ready`` output path lost 45.0 ps to the ready gate and keeps
 +46.4 ps at SS. No ATPG was run on the ECO.
+
+8 Release 2.0
+=============
+
+Release 2.0 is the L=8 derivative ``thebe_tce_l8``: release 1.1's function
+with eight lanes, one code every 128 cycles, in an outline of 198.72 x
+125.28 um. Make copies the release 1.0 sources, applies ``eco/hold.patch``
+and the derivative's own ``eco/thebe_tce_l8.patch``, sets
+``tce_pkg::LANES`` to 8 and builds the copy through a layout of its own.
+``signoff/thebe_tce_l8.toml`` signs it off with its own locked limits.
+Releases 1.0 and 1.1 keep their sources, scripts and databases.
+
+8.1 Views
+---------
+
+The derivative's views are listed in the following table with the command
+that builds each. ``make LANES=8 views-update`` copies the text views into
+``views/l8/``, where they are committed, and sign-off's ``rebuilt`` check
+compares each committed view with the one just built.
+
+=============================  ==========================================
+View                           Built by
+=============================  ==========================================
+GDS, netlist, SPEF at SS, FF   ``make LANES=8 gds views``
+LEF abstract, pin order        ``make LANES=8 views``
+Liberty at SS and FF, with     ``make LANES=8 views``
+min-delay companions
+SDC of func, bist and shift    ``make LANES=8 views``
+scan chain description         ``make LANES=8 views``
+shift procedure                committed, ``views/l8/thebe_tce.shift``
+                               (``shift_clocks 636``)
+=============================  ==========================================
+
+8.2 Sign-off
+------------
+
+Run 013 built the derivative from synthesis to GDS and views on 8 threads,
+with the inputs of commit becf90a, and ran ``signoff run
+signoff/thebe_tce_l8.toml -j 8 --record`` on it, which ended with:
+
+::
+
+    SIGNOFF PASS thebe_tce_l8: 30 passed; not applicable: frozen, antenna, levels, record
+
+The project's own checks passed on the same database: the timing model
+check at SS and FF, the floorplan check, scan shift at 636 clocks,
+four-state reset, code latency and the macro corner estimate.
+``signoff/pending`` is empty. The release run, ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` on a fresh clone with an empty build folder and
+an empty HOME, which builds releases 1.0 and 1.1 and the derivative side
+by side and signs off all three, has not been made, so release 2.0 is not
+cut.
+
+8.3 Targets
+-----------
+
+The targets of the specification against the figures of run 013 are given
+in the following table.
+
+==========================================  ========================  ================================
+Target                                      Limit                     Run 013
+==========================================  ========================  ================================
+throughput, L x cycles per block            at most 1,024             8 x 128 = 1,024
+BIST, start to done                         under 2,000 cycles        647
+cells, buffers and ties aside               ceiling 100,000           64,838 after synthesis
+die area at RTL freeze                      at most 24,900 um2        24,895.6 um2
+utilization                                 52%                       51.5% at the floorplan
+setup slack, every mode and corner          at least 0                +5.1 ps (func and bist, SS)
+hold slack, every mode and corner           at least 0                +7.5 ps (FF)
+static IR drop per rail                     at most 2.5%              VDD 0.90%, VSS 0.93%
+SLVT share                                  at most 25%               0.53%
+scan chains                                 16, at most 800 flops     16, 55 to 636
+clock pin slew at TT                        at most 60 ps             33.0 ps
+code latency                                at most 8 cycles          5
+power at the workload                       about 70 mW planned       58.9 mW
+==========================================  ========================  ================================
+
+8.4 Open items and weaknesses
+-----------------------------
+
+- The release run has not been made (section 8.2).
+- No ATPG was run.
+- The ingress and lane unit tests run on the RTL in Verilator only.
+- Mutant survivors 94, 101, 104 and 105 survive with the reasons of runs
+  003 and 011m.
+- The hottest logic tile lies 157 um from the thermal sensor keep-out, in
+  the west channel, and the hottest tiles of all are macro columns by their
+  power estimate (integration notes, section 12.4).
+- Macro timing and power are estimates from typical views and the
+  specification's figures.
+- The threshold swaps of ``flow/eco.tcl`` and ``flow/eco1.tcl`` pass their
+  margin to ``find_timing_paths`` in seconds, so it reads as 0 ps. Releases
+  1.0 and 1.1 keep the scripts as released. The derivative's closing stage
+  swaps again with a 3 ps margin of its own.

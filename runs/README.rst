@@ -53,6 +53,12 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 011   09b7bdd   sign-off    -0.2       -0.2      -4.3      0         0      9,787     011_l8_first_pass (L=8, 4 slack misses)
 012   09b7bdd   sign-off    +9.7       0.0       +7.1      0         0      7,156     012_rebuild (release 1.0 rebuilt)
 012   09b7bdd   sign-off    +9.7       0.0       +7.1      0         0      7,159     012_rebuild (release 1.1 rebuilt)
+013c  -         placement   -4.5       -39.2     -         -         -      -         013_l8_closure (region at placement density)
+013   becf90a   synthesis   -          -         -         -         -      11,006    013_l8_closure (L=8, entry release patch)
+013   becf90a   placement   -11.0      -59.1     -         -         -      9,721     013_l8_closure (L=8, lane region)
+013   becf90a   tree        -0.5       -0.7      +7.8      -         -      9,916     013_l8_closure (L=8)
+013   becf90a   route       0.0        -         +10.3     0         0      9,950     013_l8_closure (L=8)
+013   becf90a   sign-off    +5.1       0.0       +7.5      0         0      9,853     013_l8_closure (L=8, SIGNOFF PASS)
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
 
 2 RTL freeze
@@ -76,3 +82,9 @@ own. At freeze, 52% utilization at 1.6:1 gives a die of 198.72 x 125.28 um
 goal of the derivative's sign-off configuration. Later RTL changes of the
 derivative need a reason from a report, a review or a failing test, and
 are made as a patch beside the HOLD patch.
+
+One such change followed. ``eco/thebe_tce_l8.patch`` restructures the
+occupancy update so that ``code_ready`` selects last, for the reason in run
+011's record, and the proof of the ingress before and after, the bench,
+coverage, mutants, four-state reset and code latency were run again on it
+in run 013. The derivative's outline has stayed at its size at freeze.

@@ -80,13 +80,20 @@ placed at -10.4 ps; the ECO does not place again.
 The derivative `thebe_tce_l8` (`make LANES=8`, configuration
 `signoff/thebe_tce_l8.toml`) is release 1.1's function at eight lanes, one
 code every 128 cycles, in its own outline of 198.72 x 125.28 um. It is
-the coming release 2.0 and is **not signed off**. Its RTL was frozen at
-commit 09b7bdd after its first full pass, run 011
-([runs/011_l8_first_pass.rst](runs/011_l8_first_pass.rst)), and its
-sign-off ended with four slack misses, all listed in `signoff/pending`.
-A fresh clone of commit 09b7bdd rebuilt the databases and views of releases
-1.0 and 1.1 byte for byte equal to run 010's and signed both off again, in
-run 012 ([runs/012_rebuild.rst](runs/012_rebuild.rst)).
+the coming release 2.0. Run 013
+([runs/013_l8_closure.rst](runs/013_l8_closure.rst)) built it with the
+inputs of commit becf90a and signed it off: `signoff run` ended with
+`SIGNOFF PASS thebe_tce_l8: 30 passed`, with setup +5.1 ps and hold +7.5 ps
+over every mode and corner, and every own check passed. Its own RTL patch
+(`eco/thebe_tce_l8.patch`) lets `code_ready` select the next occupancy
+last, the closing stage repairs hold on extracted parasitics, and the lanes
+and compare tree are held in the north-east of the east region.
+`signoff/pending` is empty. Release 2.0 is **not yet cut**: the release
+run that builds and signs off all three levels together from a fresh clone
+(`make signoff THREADS=8 SIGNOFF_ARGS=--release`) has not been made, so
+the byte-equal rebuild of run 013's database is not yet shown. Run 012
+([runs/012_rebuild.rst](runs/012_rebuild.rst)) rebuilt releases 1.0 and
+1.1 byte for byte from a fresh clone of commit 09b7bdd.
 
 What is closed and open for each level is given in the following table.
 
@@ -94,21 +101,22 @@ What is closed and open for each level is given in the following table.
 |---|---|---|---|---|
 | `thebe_tce` (release 1.0) | `signoff/thebe_tce.toml` | run 010, rebuilt in run 012 | every sign-off check and own check | no ATPG |
 | `thebe_tce_eco1` (release 1.1) | `signoff/thebe_tce_eco1.toml` | run 010, rebuilt in run 012 | every sign-off check and own check | no ATPG |
-| `thebe_tce_l8` (release 2.0, first pass) | `signoff/thebe_tce_l8.toml` | run 011 | bench, gate-level runs, equivalence, DRC, LVS, IR drop, power, rebuilt views, faults, goals, own checks | setup -0.24 ps at SS in func and bist (`code_ready` to `occupancy[6]_reg`), hold -4.3 ps at FF in shift (`scan_in[6]`), lanes not placed in two rows |
+| `thebe_tce_l8` (release 2.0) | `signoff/thebe_tce_l8.toml` | run 013 | every sign-off check and own check | release run of the three levels, no ATPG, hottest logic tile not beside the thermal sensor keep-out |
 
-The derivative's first pass gave the figures in the following table.
+The derivative's figures are given in the following table.
 
-| Target | Limit | L=8, run 011 |
+| Target | Limit | L=8, run 013 |
 |---|---|---|
 | Throughput, L x cycles per block | at most 1,024 | 8 x 128 = 1,024 (bench `workload`) |
 | Lanes | exactly 8 | 8 |
 | BIST, start to done | under 2,000 cycles | 647 |
-| Cells, buffers and ties aside | ceiling 100,000 | 64,755 after synthesis |
-| Outline | 52% at 1.6:1 | 198.72 x 125.28 um (24,895.6 um2), 51.4% at the floorplan |
-| Setup slack, all modes and corners | at least 0 | -0.24 ps (func and bist, SS) |
-| Hold slack, all modes and corners | at least 0 | -4.3 ps (shift, FF) |
-| Static IR drop per rail | at most 2.5% | VDD 0.89%, VSS 0.92% |
-| Power at the workload | none given, about 70 mW planned | 58.5 mW |
+| Cells, buffers and ties aside | ceiling 100,000 | 64,838 after synthesis |
+| Outline | die area at most 24,900 um2 | 198.72 x 125.28 um (24,895.6 um2), 51.5% at the floorplan |
+| Setup slack, all modes and corners | at least 0 | +5.1 ps (func and bist, SS) |
+| Hold slack, all modes and corners | at least 0 | +7.5 ps (FF) |
+| Static IR drop per rail | at most 2.5% | VDD 0.90%, VSS 0.93% |
+| Power at the workload | none given, about 70 mW planned | 58.9 mW |
+| SLVT share | at most 25% | 0.53% |
 | Scan chains | 16, at most 800 flops | 16, 55 to 636, shift count 636 (`views/l8/thebe_tce.shift`) |
 | DRC and router markers | none beyond a stock block's | 0 and 0 |
 | Code latency | at most 8 cycles | 5 |
@@ -133,17 +141,25 @@ RTL, and the abstract check on the committed 1.1 abstract.
 
 CI then builds the L=8 derivative's sources (`make LANES=8
 derivative-sources`) and runs its configuration's `lock`, `design`, `bench`
-and `coverage`, four-state reset and code latency, the lane tests of
-`tests/lane` with their failing cases (`make lane-tests lane-tests-fails`),
-and the check that the derivative's pin order equals its generator's
-output (`make derived-pins-check`). The derivative's mutants are left out
-of CI to keep it near 20 minutes, and were run in run 011m.
+and `coverage`; the proof that its entry release patch keeps the ingress's
+function and the count of cells from `code_ready` to the occupancy flops
+in its netlist (`make LANES=8 occupancy-equiv-fails code-ready-depth
+code-ready-depth-fails`); the ingress and lane unit tests of `tests/ingress`
+and `tests/lane` with their failing cases; its flow through placement and
+the early sign-off run on the placed database; four-state reset and code
+latency; the abstract check on `views/l8` with its failing case; and the
+check that its pin order equals its generator's output (`make
+derived-pins-check`). The derivative's mutants are left out of CI, and
+were run in run 013.
 
 `make signoff` rebuilds the block to GDS and views, runs every sign-off
 check, then the timing model check, the project's floorplan check on the
 final database, scan shift, four-state reset, code latency and the macro
 corner estimate, then does the same for the release 1.1 ECO
-(`make signoff-level ECO=eco1`) on that database. Sign-off's `faults` check plants the bad input of each own
+(`make signoff-level ECO=eco1`) on that database. The L=8 derivative is
+built and signed off the same way beside them (`make signoff-level
+LANES=8`), each level at `THREADS` threads, with the routing stages taking
+turns on one lock (`flock`), and its log is printed at the end. Sign-off's `faults` check plants the bad input of each own
 check in a copy of the project and sees it fail, and its `rebuilt` check
 compares each committed view with the one just built. `make signoff` runs
 outside CI.
@@ -179,10 +195,11 @@ and for the derivative only `SIGNOFF PASS` from
 | `model/` | bit-exact reference model, ETC2 decoder, vector generator |
 | `tests/cases/` | vectors written by `model/gen_vectors.py`, bad inputs for checks |
 | `tests/lane/` | lane testbench against a cycle model, for the derivative's lane mutants |
+| `tests/ingress/` | ingress testbench against a cycle model of occupancy and discard count, for the derivative's flush mutant |
 | `tests/faults/` | faults planted by the sign-off run in copies of the project |
 | `constraints/` | SDC by mode (func, bist, shift) and the pin order |
 | `views/` | committed hand-off views of release 1.0: LEF abstract, Liberty models, SDC by mode, pin order; `views/eco1/` those of release 1.1; `views/l8/` those of the L=8 derivative with its shift procedure |
-| `eco/` | release 1.1: the RTL and bench change as a patch on a copy of the sources, and the bench's design file for it |
+| `eco/` | release 1.1: the RTL and bench change as a patch on a copy of the sources, and the bench's design file for it; the L=8 derivative's own RTL patch |
 | `derivatives/` | the L=8 derivative's design file, naming the patched copy that `make LANES=8` writes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the floorplan, scan, reset, code latency, abstract and timing model checks, estimates and pictures |
