@@ -1031,6 +1031,14 @@ region as section 17.4 describes. In run 011 the cells along the north
 edge beside the keep-out were the ingress tag store (1,536 flops of
 ``u_ingress.tag_q``), stretched across the die between the ``tile_tag``
 pins on the west edge and the ``code_tag`` pins on the east edge, both at
-y 90 to 106 um. The region moves it out of the east region. The hottest
-tile of the final layout, at the workload and with the specification's
-macro power estimates, is given in the integration notes (section 12).
+y 90 to 106 um. The region moves it out of the east region.
+
+The power density of run 013's final layout at the workload, in 10 um
+tiles with the macro power estimates added, puts the hottest tiles on the
+candidate-bank macro columns (10.9 W/mm2 at x 45 um, y 35 um, 155 um from
+the keep-out), and only because of their estimate. The hottest logic tile
+is the tile buffer's write data registers in the west channel (3.31 W/mm2
+at x 25 um, y 95 um, 157 um from the keep-out). The lanes and the compare
+tree, 14.8 of the 29.3 mW of logic power, fill the east region up to the
+keep-out, whose nearest lane tile (2.24 W/mm2) lies 30 um from it. The
+integration notes (section 12) give the map.
