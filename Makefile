@@ -77,10 +77,11 @@ PIN_ORDER    := constraints/$(if $(DERIVATIVE),$(DERIVATIVE),$(DESIGN)).pins
 export VARIANT_SETTINGS := $(if $(DERIVATIVE),flow/$(DERIVATIVE).tcl)
 RUN_OPENROAD  = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-# Detailed routing takes 19 to 25 GB a level, so when levels build side by
-# side their routing stages take turns on one lock
+# Detailed routing takes 19 to 30 GB a level, so when levels build side by
+# side their routing stages take turns on one lock. The closing stage routes
+# only in the derivative, and the release 1.1 ECO takes the lock itself.
 ROUTE_LOCK   ?=
-ROUTED_STAGES := 5_2_route 5_3_eco
+ROUTED_STAGES := 5_2_route $(if $(DERIVATIVE),5_3_eco)
 RUN_ROUTING   = $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(RUN_OPENROAD)
 
 .PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fails pin-order-fails clean clean-variant FORCE
