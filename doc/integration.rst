@@ -541,9 +541,12 @@ The following items rest on estimates or stay open.
 
 The derivative ``thebe_tce_l8`` has the ports, registers and modes of
 release 1.1 in an outline of its own, with eight lanes and one code every
-128 cycles. It was signed off in run 013 (``SIGNOFF PASS thebe_tce_l8: 30
-passed``), with the inputs of commit becf90a, and every figure below comes
-from that run. The identifier register reads 0x54434502 at both lane
+128 cycles. It is release 2.0, commit b40021f. It was signed off in run
+013 (``SIGNOFF PASS thebe_tce_l8: 30 passed``), with the inputs of commit
+becf90a, and every figure below comes from that run. The release run of
+release 2.0, run 014, rebuilt run 013's databases and views byte for byte
+(GDS and SPEF but their date stamps) and ended with ``SIGNOFF PASS
+thebe_tce_l8: 31 passed``, the recorded figures compared. The identifier register reads 0x54434502 at both lane
 counts, so software cannot tell L from the block. The chip's own
 configuration must give it.
 
@@ -684,6 +687,3 @@ meets hold in shift by at least 7.9 ps at TT and FF.
   12.4).
 - The hottest logic tile is not beside the thermal sensor keep-out
   (section 12.4).
-- The release run that rebuilds all three levels together has not been
-  made, so run 013's database has not yet been shown to rebuild byte for
-  byte.

@@ -22,9 +22,15 @@ after eadc258 add only these notes, the README's status, the run's record
 and one make rule outside the build and sign-off (``make worst-paths`` reads
 the parasitics of its own level's sign-off run).
 
-Release 2.0 is the L=8 derivative ``thebe_tce_l8``, closed to ``SIGNOFF
-PASS`` in run 013 and not yet cut, because the release run that rebuilds
-all three levels together has not been made. Section 8 describes it.
+Release 2.0 is commit b40021f. It is the L=8 derivative ``thebe_tce_l8``,
+closed to ``SIGNOFF PASS`` in run 013. Its release run, run 014, built
+releases 1.0 and 1.1 and the derivative from a fresh clone of that commit,
+each equal to its closing run, and ended in ``SIGNOFF PASS`` for all three
+levels. Section 8 describes it. The commits after b40021f add only these
+notes, the README's status, the records of runs 013 and 014, the
+specification's and integration notes' figures, and one change to ``make
+signoff`` (commit 968ab7f) that lets release 1.0's closing stage, which does
+not route, run without the routing lock; no stage's inputs change.
 
 Releases are named by their commit on main, which holds no tags. They
 are listed in the following table.
@@ -34,6 +40,7 @@ Release  Commit    Run     Sign-off
 =======  ========  ======  ==========================================
 1.0      cfba7c8   008     ``SIGNOFF PASS thebe_tce: 31 passed``
 1.1      eadc258   010     ``SIGNOFF PASS thebe_tce_eco1: 32 passed``
+2.0      b40021f   014     ``SIGNOFF PASS thebe_tce_l8: 31 passed``
 =======  ========  ======  ==========================================
 
 1 Contents
@@ -273,9 +280,9 @@ signoff/pending is empty. The weaknesses of section 6 stand for 1.1. The
 8 Release 2.0
 =============
 
-Release 2.0 is the L=8 derivative ``thebe_tce_l8``: release 1.1's function
-with eight lanes, one code every 128 cycles, in an outline of 198.72 x
-125.28 um. Make copies the release 1.0 sources, applies ``eco/hold.patch``
+Release 2.0 is commit b40021f, the L=8 derivative ``thebe_tce_l8``:
+release 1.1's function with eight lanes, one code every 128 cycles, in an
+outline of 198.72 x 125.28 um. Make copies the release 1.0 sources, applies ``eco/hold.patch``
 and the derivative's own ``eco/thebe_tce_l8.patch``, sets
 ``tce_pkg::LANES`` to 8 and builds the copy through a layout of its own.
 ``signoff/thebe_tce_l8.toml`` signs it off with its own locked limits.
@@ -316,17 +323,36 @@ signoff/thebe_tce_l8.toml -j 8 --record`` on it, which ended with:
 The project's own checks passed on the same database: the timing model
 check at SS and FF, the floorplan check, scan shift at 636 clocks,
 four-state reset, code latency and the macro corner estimate.
-``signoff/pending`` is empty. The release run, ``make signoff THREADS=8
-SIGNOFF_ARGS=--release`` on a fresh clone with an empty build folder and
-an empty HOME, which builds releases 1.0 and 1.1 and the derivative side
-by side and signs off all three, has not been made, so release 2.0 is not
-cut.
+``signoff/pending`` is empty.
+
+The release run, run 014, ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` on a fresh clone of commit b40021f, with an empty
+build folder and an empty HOME, after CI had passed on that commit (``ci:
+26 passed, 0 failed``, 34.8 minutes). In 140.9 minutes, with every stage
+of each level at 8 threads, it built releases 1.0 and 1.1 in turn and the
+derivative beside them, and signed off all three. The sign-off command,
+under its release bars, ended with:
+
+::
+
+    SIGNOFF PASS thebe_tce: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS thebe_tce_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS thebe_tce_l8: 31 passed; not applicable: frozen, antenna, levels
+
+At each level the ``rebuilt`` check found every committed view equal to the
+one just built, and ``record`` every recorded figure within its bound of
+``runs/signoff.csv``. The own checks passed at each level, with the results
+of runs 010 and 013. Releases 1.0 and 1.1 rebuilt equal to run 010, and the
+derivative equal to run 013 at every stage: databases, netlists and text
+views byte for byte, GDS but its date stamps and SPEF but its date line.
+The comparison and the times of the run's parts are in
+``runs/014_release_2_0.rst``.
 
 8.3 Targets
 -----------
 
-The targets of the specification against the figures of run 013 are given
-in the following table.
+The targets of the specification against the figures of run 013, whose
+databases run 014 rebuilt byte for byte, are given in the following table.
 
 ==========================================  ========================  ================================
 Target                                      Limit                     Run 013
@@ -349,7 +375,6 @@ power at the workload                       about 70 mW planned       58.9 mW
 8.4 Open items and weaknesses
 -----------------------------
 
-- The release run has not been made (section 8.2).
 - No ATPG was run.
 - The ingress and lane unit tests run on the RTL in Verilator only.
 - Mutant survivors 94, 101, 104 and 105 survive with the reasons of runs

@@ -290,5 +290,6 @@ of M2 and 38% of M3, with no overflow, and the congestion picture
 
 No ATPG was run. The ingress and lane unit tests were run on the RTL in
 Verilator only. The release run of the three levels together (``make
-signoff`` with ``--release`` on a fresh clone) was not run on this commit,
-so the byte-equal rebuild of this database is not yet shown.
+signoff`` with ``--release`` on a fresh clone) was not run on this commit;
+run 014 made it later on commit b40021f, and rebuilt this run's databases
+byte for byte (``runs/014_release_2_0.rst``).

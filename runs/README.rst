@@ -59,6 +59,9 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 013   becf90a   tree        -0.5       -0.7      +7.8      -         -      9,916     013_l8_closure (L=8)
 013   becf90a   route       0.0        -         +10.3     0         0      9,950     013_l8_closure (L=8)
 013   becf90a   sign-off    +5.1       0.0       +7.5      0         0      9,853     013_l8_closure (L=8, SIGNOFF PASS)
+014   b40021f   sign-off    +9.7       0.0       +7.1      0         0      7,156     014_release_2_0 (release 1.0 rebuilt)
+014   b40021f   sign-off    +9.7       0.0       +7.1      0         0      7,159     014_release_2_0 (release 1.1 rebuilt)
+014   b40021f   sign-off    +5.1       0.0       +7.5      0         0      9,853     014_release_2_0 (release 2.0, L=8)
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
 
 2 RTL freeze
@@ -88,3 +91,7 @@ occupancy update so that ``code_ready`` selects last, for the reason in run
 011's record, and the proof of the ingress before and after, the bench,
 coverage, mutants, four-state reset and code latency were run again on it
 in run 013. The derivative's outline has stayed at its size at freeze.
+
+Run 014, the release run of release 2.0 at commit b40021f, rebuilt the
+derivative from a fresh clone byte for byte equal to run 013 at every
+stage, and releases 1.0 and 1.1 equal to run 010.

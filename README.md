@@ -22,9 +22,10 @@ tree fill the east.
 
 ## Status
 
-Release 1.1 is commit eadc258, and it is **signed off**. It adds the HOLD
-register at 0x0014 (interface document, section 2) by a functional ECO on
-the routed database of release 1.0 (`make ECO=eco1 gds views`,
+Three releases are **signed off**. Release 2.0 is commit b40021f, the L=8
+derivative (below), cut in release run 014. Release 1.1 is commit eadc258.
+It adds the HOLD register at 0x0014 (interface document, section 2) by a
+functional ECO on the routed database of release 1.0 (`make ECO=eco1 gds views`,
 `flow/eco1.tcl`, the patch `eco/hold.patch`), and is signed off by its own
 configuration, `signoff/thebe_tce_eco1.toml`, with the same locked limits,
 a frozen table against release 1.0 and the ECO's own targets. Release 1.0
@@ -80,7 +81,7 @@ placed at -10.4 ps; the ECO does not place again.
 The derivative `thebe_tce_l8` (`make LANES=8`, configuration
 `signoff/thebe_tce_l8.toml`) is release 1.1's function at eight lanes, one
 code every 128 cycles, in its own outline of 198.72 x 125.28 um. It is
-the coming release 2.0. Run 013
+release 2.0, commit b40021f, and it is **signed off**. Run 013
 ([runs/013_l8_closure.rst](runs/013_l8_closure.rst)) built it with the
 inputs of commit becf90a and signed it off: `signoff run` ended with
 `SIGNOFF PASS thebe_tce_l8: 30 passed`, with setup +5.1 ps and hold +7.5 ps
@@ -88,20 +89,31 @@ over every mode and corner, and every own check passed. Its own RTL patch
 (`eco/thebe_tce_l8.patch`) lets `code_ready` select the next occupancy
 last, the closing stage repairs hold on extracted parasitics, and the lanes
 and compare tree are held in the north-east of the east region.
-`signoff/pending` is empty. Release 2.0 is **not yet cut**: the release
-run that builds and signs off all three levels together from a fresh clone
-(`make signoff THREADS=8 SIGNOFF_ARGS=--release`) has not been made, so
-the byte-equal rebuild of run 013's database is not yet shown. Run 012
-([runs/012_rebuild.rst](runs/012_rebuild.rst)) rebuilt releases 1.0 and
-1.1 byte for byte from a fresh clone of commit 09b7bdd.
+`signoff/pending` is empty.
+
+The release run of 2.0, run 014
+([runs/014_release_2_0.rst](runs/014_release_2_0.rst)), ran `make signoff
+THREADS=8 SIGNOFF_ARGS=--release` on a fresh clone of commit b40021f, on
+which CI had passed, with an empty build folder and an empty HOME. In
+140.9 minutes, every stage of each level at 8 threads, it built releases
+1.0 and 1.1 in turn and the derivative beside them, and signed off all
+three under the release bars:
+
+    SIGNOFF PASS thebe_tce: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS thebe_tce_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS thebe_tce_l8: 31 passed; not applicable: frozen, antenna, levels
+
+The own checks passed at each level. Releases 1.0 and 1.1 rebuilt equal to
+run 010 and the derivative equal to run 013: databases, netlists and text
+views byte for byte, GDS but its date stamps, SPEF but its date line.
 
 What is closed and open for each level is given in the following table.
 
 | Level | Configuration | Figures from | Closed | Open |
 |---|---|---|---|---|
-| `thebe_tce` (release 1.0) | `signoff/thebe_tce.toml` | run 010, rebuilt in run 012 | every sign-off check and own check | no ATPG |
-| `thebe_tce_eco1` (release 1.1) | `signoff/thebe_tce_eco1.toml` | run 010, rebuilt in run 012 | every sign-off check and own check | no ATPG |
-| `thebe_tce_l8` (release 2.0) | `signoff/thebe_tce_l8.toml` | run 013 | every sign-off check and own check | release run of the three levels, no ATPG, hottest logic tile not beside the thermal sensor keep-out |
+| `thebe_tce` (release 1.0) | `signoff/thebe_tce.toml` | run 010, rebuilt in runs 012 and 014 | every sign-off check and own check | no ATPG |
+| `thebe_tce_eco1` (release 1.1) | `signoff/thebe_tce_eco1.toml` | run 010, rebuilt in runs 012 and 014 | every sign-off check and own check | no ATPG |
+| `thebe_tce_l8` (release 2.0) | `signoff/thebe_tce_l8.toml` | run 013, rebuilt in run 014 | every sign-off check and own check | no ATPG; hottest logic tile not beside the thermal sensor keep-out; macro timing and power are estimates |
 
 The derivative's figures are given in the following table.
 
