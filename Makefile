@@ -78,10 +78,13 @@ export VARIANT_SETTINGS := $(if $(DERIVATIVE),flow/$(DERIVATIVE).tcl)
 RUN_OPENROAD  = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 # Detailed routing takes 19 to 30 GB a level, so when levels build side by
-# side their routing stages take turns on one lock. The closing stage routes
-# only in the derivative, and the release 1.1 ECO takes the lock itself.
+# side their routing stages take turns on one lock. Release 1.0's closing
+# stage does not route but takes the lock too: the release runs of runs 014
+# and 014b took 140.9 minutes with it and 181.1 without, since its sign-off
+# then ran beside the derivative's routing and the release 1.1 ECO took the
+# lock ahead of the derivative's closing stage.
 ROUTE_LOCK   ?=
-ROUTED_STAGES := 5_2_route $(if $(DERIVATIVE),5_3_eco)
+ROUTED_STAGES := 5_2_route 5_3_eco
 RUN_ROUTING   = $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(RUN_OPENROAD)
 
 .PHONY: all synth floorplan pdn place check-floorplan check-floorplan-fails pin-order-fails clean clean-variant FORCE

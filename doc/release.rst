@@ -28,9 +28,9 @@ releases 1.0 and 1.1 and the derivative from a fresh clone of that commit,
 each equal to its closing run, and ended in ``SIGNOFF PASS`` for all three
 levels. Section 8 describes it. The commits after b40021f add only these
 notes, the README's status, the records of runs 013 and 014, the
-specification's and integration notes' figures, and one change to ``make
-signoff`` (commit 968ab7f) that lets release 1.0's closing stage, which does
-not route, run without the routing lock; no stage's inputs change.
+specification's and integration notes' figures, and a change to the order
+in which ``make signoff`` runs the levels' stages (commit 968ab7f), which
+run 014b found slower and which was reverted; no stage's inputs changed.
 
 Releases are named by their commit on main, which holds no tags. They
 are listed in the following table.

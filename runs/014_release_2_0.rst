@@ -57,10 +57,9 @@ Release 1.0, then release 1.1                       Minutes  Derivative         
 
 Release 1.0's closing stage only swaps thresholds and does not route, but
 at this commit it still took the routing lock, and waited 41 minutes for
-the derivative's routing. Commit 968ab7f, after the release, lets it run
-without the lock; it changes which stages ``make signoff`` sends through
-the lock and no stage's inputs. Its effect on the wall time has not been
-measured.
+the derivative's routing. Commit 968ab7f, after the release, let it run
+without the lock. Run 014b (section 6) measured that change, which made
+the run slower, and it was reverted.
 
 2 Comparison
 ============
@@ -181,3 +180,52 @@ run's sign-off folder and printed the table of run 013 line for line:
 =========
 
 No ATPG was run on any level. The run's memory was not logged.
+
+6 Run 014b: the lock change measured
+====================================
+
+Commit 968ab7f, made after the release, let release 1.0's closing stage
+run without the routing lock. Run 014b ran the release run's command on a
+fresh clone of commit bd20a29, which holds that change and otherwise only
+documents over b40021f, after CI had passed on it (``ci: 26 passed, 0
+failed``, 38.8 minutes). It is not a release run of release 2.0.
+
+It ended with ``make signoff exit 0 after 10866 s``, 181.1 minutes against
+run 014's 140.9, with the same three closing lines:
+
+::
+
+    SIGNOFF PASS thebe_tce: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS thebe_tce_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS thebe_tce_l8: 31 passed; not applicable: frozen, antenna, levels
+
+Every own check passed with run 014's results. Every output compared in
+section 2 was equal to run 014's in the same way: databases, netlists,
+scan records, summaries and text views byte for byte, GDS but the date
+stamps (the same record counts), SPEF but the ``*DATE`` line. The outputs
+do not depend on the order in which the levels' stages ran.
+
+The derivative's part is the longer one, and its stages waited and ran
+slower, as the following table shows from the files' dates.
+
+=============================================  ============  ============
+Derivative part                                Run 014       Run 014b
+=============================================  ============  ============
+waiting for release 1.0's routing              27.3 min      33.4 min
+routing                                        41.3 min      58.3 min
+waiting for the lock before the closing stage  1.2 min       16.3 min
+closing stage                                  18.8 min      25.0 min
+sign-off command                               19.1 min      21.4 min
+=============================================  ============  ============
+
+Without the lock, release 1.0's closing stage ran at once, so its GDS,
+views and 20-minute sign-off run (``-j 8``) fell beside the derivative's
+routing on 8 threads, more threads than the machine's 15 cores. Release
+1.0's own routing, with only the derivative's first stages beside it in
+both runs, also took longer (37.9 minutes against 31.7), so part of the
+difference comes from the machine's speed on the day, which was not
+measured. The release 1.1 ECO stage
+then reached the lock first, so the derivative's closing stage waited for
+it, and ran beside release 1.1's sign-off. Commit 968ab7f was reverted, so
+that ``make signoff`` on main schedules the stages as release 2.0's
+commit does.

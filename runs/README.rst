@@ -62,6 +62,7 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 014   b40021f   sign-off    +9.7       0.0       +7.1      0         0      7,156     014_release_2_0 (release 1.0 rebuilt)
 014   b40021f   sign-off    +9.7       0.0       +7.1      0         0      7,159     014_release_2_0 (release 1.1 rebuilt)
 014   b40021f   sign-off    +5.1       0.0       +7.5      0         0      9,853     014_release_2_0 (release 2.0, L=8)
+014b  bd20a29   sign-off    +5.1       0.0       +7.5      0         0      9,853     014_release_2_0 (lock change, all levels equal to 014)
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
 
 2 RTL freeze

@@ -170,8 +170,9 @@ final database, scan shift, four-state reset, code latency and the macro
 corner estimate, then does the same for the release 1.1 ECO
 (`make signoff-level ECO=eco1`) on that database. The L=8 derivative is
 built and signed off the same way beside them (`make signoff-level
-LANES=8`), each level at `THREADS` threads, with the stages that route
-taking turns on one lock (`flock`), and its log is printed at the end.
+LANES=8`), each level at `THREADS` threads, with the routing and closing
+stages taking turns on one lock (`flock`), and its log is printed at the
+end.
 Sign-off's `faults` check plants the bad input of each own check in a copy
 of the project and sees it fail, and its `rebuilt` check compares each
 committed view with the one just built. `make signoff` runs outside CI.
