@@ -481,7 +481,8 @@ constrained. The patterns are the chip's, and no ATPG was run here.
 BIST is run from the pins as follows.
 
 1. Hold ``test_mode`` and ``scan_en`` low, with both clocks running and both
-   resets released.
+   resets released. ``bist_start`` must not rise before the fourth core edge
+   after ``core_rst_n`` rises. An earlier rise may be lost.
 2. Raise ``bist_start``. It may stay high until ``bist_done`` rises or be
    pulsed for at least two core cycles.
 3. Wait for ``bist_done``, 647 core cycles after the rise of ``bist_start``

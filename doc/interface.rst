@@ -63,12 +63,13 @@ functional operation ``test_mode`` and ``scan_en`` are held low and
 2 Tile input
 ============
 
-A tile is transferred at a rising edge of ``core_clk`` when ``tile_valid``
-and ``tile_ready`` are both high. ``tile_valid`` may rise at any time and
-need not wait for ``tile_ready``. ``tile_ready`` is high when the input buffer
-has a free entry, the core is out of reset and BIST is idle. The buffer holds
-64 tiles, from acceptance until the tile's code is accepted at the output,
-so a burst of 64 tiles is accepted behind a stalled output.
+A tile is transferred at a rising edge of ``core_clk`` when ``tile_valid`` and
+``tile_ready`` are both high. ``tile_valid`` may rise at any time and need not
+wait for ``tile_ready``. Once raised, ``tile_valid`` stays high, with the tile
+and tag unchanged, until the transfer. ``tile_ready`` is high when the input
+buffer has a free entry, the core is out of reset and BIST is idle. The buffer
+holds 64 tiles, from acceptance until the tile's code is accepted at the
+output, so a burst of 64 tiles is accepted behind a stalled output.
 
 Release 1.1. ``tile_ready`` also requires HOLD to be 0. The core performs a
 HOLD write at one edge of ``core_clk``. A tile transferred at that edge is
@@ -88,6 +89,8 @@ A new code may follow in the next cycle.
 
 At full candidate count with every mode enabled and ``code_ready`` held
 high, one code leaves every 1,024/L core cycles, 256 at the chosen L of 4.
+At any other setting a code leaves at least every 1,024/L core cycles under
+the same conditions.
 
 Release 2.0. The derivative has eight lanes and gives one code every 128
 core cycles under the same conditions.
@@ -104,8 +107,10 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 valid while ``reg_ack`` is high. The requester then lowers ``reg_req``, and
 the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
 The core performs the access once, between the rise of ``reg_req`` and the
-rise of ``reg_ack``. ``reg_ack`` rises five register cycles after ``reg_req``
-and falls two register cycles after it.
+rise of ``reg_ack``. Counting the ``reg_clk`` edge after which the requester
+raises ``reg_req`` as edge 0, the requester first samples ``reg_ack`` high at
+edge 5. Counting likewise from the fall of ``reg_req``, it samples ``reg_ack``
+low at edge 2. These counts hold at the clocks of section 1.
 
 4.2 Register map
 ----------------
@@ -149,7 +154,8 @@ The STATUS fields are listed in the following table.
 Bits     Field        Function
 =======  ===========  ===========================================================
 6:0      OCCUPANCY    input buffer entries in use, 0 to 64
-8        BUSY         a tile is buffered or a code is held
+8        BUSY         an accepted tile's code is not yet accepted, and the
+                      tile was not discarded
 9        BIST_ACTIVE  a BIST run is in progress
 31:16    DISCARDED    tiles discarded by BIST starts, saturating at 0xFFFF
 =======  ===========  ===========================================================
@@ -261,7 +267,9 @@ Tile in the first cycle after HOLD clears (1.1)       The tile is not accepted a
                                                       that do appear are correct and in order.
 ``bist_start`` with a code held                       The code stays in the output register until
                                                       accepted, and is not counted as discarded.
-``bist_start`` during a BIST run                      Ignored.
+``bist_start`` during a BIST run                      Ignored. A rise in the last three core cycles
+                                                      before ``bist_done`` rises may be ignored or
+                                                      start a new run.
 ``bist_start`` and HOLD at 1, in either order (1.1)   The run is as in release 1.0, and its discarded
                                                       tiles are counted in DISCARDED. After the run
                                                       ``tile_ready`` stays low while HOLD is 1. A HOLD
@@ -279,7 +287,8 @@ Core reset with HOLD at 1 (1.1)                       HOLD returns to 0 with the
                                                       performed when the reset starts is performed
                                                       after it ends.
 Register reset during a transfer                      The transfer is abandoned. A write that the core
-                                                      had performed stays performed.
+                                                      had performed stays performed. A request still
+                                                      high when the reset ends is a new transfer.
 Register reset with HOLD at 1 (1.1)                   HOLD stays 1, and ``tile_ready`` stays low until
                                                       HOLD is written 0 or the core is reset.
 Core reset with ``bist_start`` held high              BIST stops and does not restart after the reset.

@@ -134,7 +134,10 @@ the ports is given in section 4.4 of the interface document.
 
 The cluster generator turns one tile into four T and four H candidates. It
 may work up to 32 blocks ahead of the search stage, the depth of the
-candidate banks, and takes no more than 1,024/L cycles per block.
+candidate banks, and takes no more than 1,024/L cycles per block. Its
+period is 97 cycles from the start of one block to the start of the next.
+Its count runs to 92, and the tile read from the buffer and the hand-over
+of the candidates add five.
 
 5.1 Splits
 ----------
@@ -472,9 +475,10 @@ HOLD, the first tile can be accepted at the next edge.
 11.1 Clocks
 -----------
 
-The block has two asynchronous clocks, as the following table shows.
-Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in every
-mode. Derates are 5% early and late on cells and nets, and 10% on the
+The block has two asynchronous clocks, as the following table shows. The cycle
+counts and the minimum reset length of the specification hold at these
+periods. Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in
+every mode. Derates are 5% early and late on cells and nets, and 10% on the
 macros, which have typical views only.
 
 =============  =========  =========  =========
@@ -508,7 +512,8 @@ are cleared by the handshake's return to idle, not by the core reset, so a
 transfer that the core has already answered completes with its data. The
 ``bist_start`` synchronizer and its edge flop are also outside the core reset
 and keep sampling the pin during it, so only a rise at the pin after the
-reset starts a BIST run.
+reset starts a BIST run. ``bist_start`` must not rise before the fourth core
+edge after ``core_rst_n`` rises. An earlier rise may be lost.
 
 A register reset alone abandons any transfer. ``reg_ack`` is low during it,
 and a write that the core had already performed stays performed.
@@ -518,10 +523,12 @@ register reset leaves HOLD as it is, because HOLD is in the core domain.
 After a register reset with HOLD at 1, ``tile_ready`` stays low until HOLD
 is written 0 or the core is reset.
 
-A reset reaches the logic at the third edge of its clock after the pin
-falls, and releases it at the fourth edge after the pin rises. The minimum
-length of each reset is 32 ns, which covers 32 core cycles, 8 register cycles
-and the return of the four-phase handshake to idle.
+A reset reaches the logic at the third edge of its clock after the pin falls,
+and releases it at the fourth edge after the pin rises. ``tile_ready`` is low
+from the third edge after ``core_rst_n`` falls, and a held code can still be
+transferred at that edge. The minimum length of each reset is 32 ns, which
+covers 32 core cycles, 8 register cycles and the return of the four-phase
+handshake to idle.
 
 11.3 Modes
 ----------
@@ -556,10 +563,11 @@ read data with the expected background and holds a sticky fail flag.
 
 ``bist_done`` rises when the run ends and ``bist_fail`` is the OR of the 14
 flags. Both hold until the next start, and the flags are read in the BIST
-register. The buffers are then empty and ``tile_ready`` returns. A run takes
-640 operation cycles plus the synchronizer and pipeline, under the 2,000
-cycles allowed from ``bist_start`` to ``bist_done``. A rise of ``bist_start``
-during a run is ignored.
+register. The buffers are then empty and ``tile_ready`` returns at the same
+edge. A run takes 640 operation cycles plus the synchronizer and pipeline,
+under the 2,000 cycles allowed from ``bist_start`` to ``bist_done``. A rise of
+``bist_start`` during a run is ignored. A rise in the last three core cycles
+before ``bist_done`` rises may be ignored or start a new run.
 
 Release 1.1. A BIST run during HOLD runs as in release 1.0. After it,
 ``tile_ready`` stays low while HOLD is 1. A HOLD write during the run is
@@ -784,8 +792,8 @@ uses distance entry l (section 4.1). A block at full count is eight windows
 of 16 cycles, 128 cycles in all. At 1.0 GHz this gives 7.81 million blocks
 a second, and a 1080p stream at 60 frames a second needs 7.78 million.
 
-The cluster generator takes 92 cycles per block, within the 128 that L=8
-allows (section 5). The planar fitter takes about 76 cycles, within the 112
+The cluster generator's period of 97 cycles per block (section 5) is within
+the 128 that L=8 allows. The planar fitter takes about 76 cycles, within the 112
 of section 8.4. The testbench runs unchanged at L=8, and the derivative's
 limits require ``bench_lanes`` to be 8 and ``bench_cycles_per_block`` to be
 at most 128.
