@@ -235,18 +235,40 @@ endef
 $(eval $(call timing,4_place))
 
 # Worst setup path of each named risk (tag read, code_ready to occupancy,
-# lane broadcast, compare tree) at SS in func, on a stage's database. The
-# final database is timed with sign-off's parasitics, after a sign-off run.
+# lane broadcast, compare tree, clock gate enables) in func, and the worst
+# setup and hold path from the BIST active flop to each kind of load, at one
+# corner (NAMED_CORNER, SS or FF) on a stage's database. The final database
+# is timed with sign-off's parasitics of that corner, after a sign-off run.
 NAMED_STAGE  ?= 4_place
-NAMED_SPEF   ?= $(if $(filter 6_final,$(NAMED_STAGE)),build/signoff/$(VARIANT)/parasitics/SS.spef)
+NAMED_CORNER ?= SS
+NAMED_SPEF   ?= $(if $(filter 6_final,$(NAMED_STAGE)),build/signoff/$(VARIANT)/parasitics/$(NAMED_CORNER).spef)
+NAMED_OUT    := $(OUT)/paths/$(NAMED_STAGE).$(NAMED_CORNER).named
 
 named-paths: $(OUT)/$(NAMED_STAGE).odb
 	@mkdir -p $(OUT)/paths
-	$(if $(NAMED_SPEF),PATHS_SPEF=$(NAMED_SPEF)) PATHS_ODB=$< PATHS_OUT=$(OUT)/paths/$(NAMED_STAGE).named $(RUN_OPENROAD) scripts/named_paths.tcl \
-	  > $(OUT)/paths/$(NAMED_STAGE).named.log 2>&1 || { tail -5 $(OUT)/paths/$(NAMED_STAGE).named.log; exit 1; }
-	@cat $(OUT)/paths/$(NAMED_STAGE).named
+	$(if $(NAMED_SPEF),PATHS_SPEF=$(NAMED_SPEF)) $(if $(NAMED_SDC),PATHS_SDC=$(NAMED_SDC)) \
+	  PATHS_CORNER=$(NAMED_CORNER) PATHS_ODB=$< PATHS_OUT=$(NAMED_OUT) \
+	  $(RUN_OPENROAD) scripts/named_paths.tcl > $(NAMED_OUT).log 2>&1 || { tail -5 $(NAMED_OUT).log; exit 1; }
+	@cat $(NAMED_OUT)
 
-.PHONY: named-paths
+# The report must fail when the BIST active flop is held by case analysis,
+# as it was in the functional constraints before, and say that its rows are
+# untimed
+NAMED_CASE   := $(OUT)/cases/named_paths
+
+named-paths-fails: $(OUT)/$(NAMED_STAGE).odb
+	@mkdir -p $(NAMED_CASE)
+	@if $(if $(NAMED_SPEF),PATHS_SPEF=$(NAMED_SPEF)) PATHS_SDC=tests/cases/bist_active_held.sdc \
+	    PATHS_CORNER=$(NAMED_CORNER) PATHS_ODB=$< PATHS_OUT=$(NAMED_CASE)/held.named \
+	    $(RUN_OPENROAD) scripts/named_paths.tcl > $(NAMED_CASE)/held.log 2>&1; then \
+	  echo "named-paths passed with the BIST active flop held"; exit 1; \
+	fi
+	@grep '^FAIL' $(NAMED_CASE)/held.log
+	@grep -q '^FAIL 12 BIST active flop rows untimed' $(NAMED_CASE)/held.log \
+	  || { tail -5 $(NAMED_CASE)/held.log; exit 1; }
+	@echo "named-paths failed with the BIST active flop held, as it must"
+
+.PHONY: named-paths named-paths-fails
 
 # ============================================================================
 # Checks
@@ -381,6 +403,8 @@ signoff-level: gds views
 	$(MAKE) check-floorplan CHECK_ODB=$(OUT)/6_final.odb THREADS=$(THREADS)
 	$(MAKE) scan-sim xreset-sim code-latency THREADS=$(THREADS)
 	$(MAKE) -j2 macro-corners THREADS=$(THREADS)
+	$(MAKE) named-paths NAMED_STAGE=6_final NAMED_CORNER=SS THREADS=$(THREADS)
+	$(MAKE) named-paths NAMED_STAGE=6_final NAMED_CORNER=FF THREADS=$(THREADS)
 	$(if $(DERIVATIVE),$(MAKE) clock-gate-check power-split gate-duty idle-power THREADS=$(THREADS))
 
 .PHONY: signoff signoff-level signoff-releases signoff-derivatives
@@ -418,6 +442,7 @@ ci:
 	$(MAKE) place THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/thebe_tce.toml --early $(OUT)/4_place.odb --out build/signoff/ci_early -j $(THREADS)
 	$(MAKE) check-floorplan check-floorplan-fails pin-order-fails THREADS=$(THREADS)
+	$(MAKE) named-paths named-paths-fails THREADS=$(THREADS)
 	$(MAKE) xreset-sim xreset-sim-fails
 	$(MAKE) code-latency code-latency-fails
 	$(MAKE) macro-corners-fails THREADS=$(THREADS)
@@ -433,9 +458,10 @@ ci:
 	$(MAKE) ingress-tests ingress-tests-fails lane-tests lane-tests-fails regif-tests regif-tests-fails
 	$(MAKE) LANES=8 place THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/thebe_tce_l8.toml --early build/thebe_tce_l8/4_place.odb --out build/signoff/ci_l8_early -j $(THREADS)
+	$(MAKE) LANES=8 named-paths named-paths-fails THREADS=$(THREADS)
 	$(MAKE) LANES=8 xreset-sim code-latency
 	$(MAKE) LANES=8 abstract-check-fails ABSTRACT=views/l8/$(DESIGN).lef ABSTRACT_CASES=$(CI_OUT)/l8
 	$(MAKE) derived-pins-check
-	@echo "ci: 28 passed, 0 failed"
+	@echo "ci: 30 passed, 0 failed"
 
 .PHONY: ci

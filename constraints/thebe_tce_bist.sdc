@@ -26,8 +26,11 @@ set_case_analysis 0 [get_ports scan_en]
 # scan-data inputs, so they are held too
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# BIST is running, so the macro wrappers select the controller's inputs. The
-# BIST active flop has only an inverted output: its QN is held low.
+# This mode times a BIST run between its first and last edge, while the
+# BIST active flop stays high and the macro wrappers select the controller's
+# inputs. The flop has only an inverted output: its QN is held low. Its own
+# edges, which start and end a run at 1.0 GHz, are timed in the functional
+# mode, which leaves it free.
 set_case_analysis 0 [get_pins bist_active_reg/QN]
 
 # ============================================================================

@@ -26,9 +26,11 @@ set_case_analysis 0 [get_ports scan_en]
 # scan-data inputs, so they are held too
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# BIST is idle, so the macro wrappers select their functional inputs. The
-# BIST active flop has only an inverted output: its QN is held high.
-set_case_analysis 1 [get_pins bist_active_reg/QN]
+# The BIST active flop is left free. It switches at a core edge while tiles
+# flow, at the start and at the end of a run, so its paths to tile_ready, to
+# the ingress accept logic, to STATUS and to every macro wrapper's
+# multiplexers and clock gate enable are timed here at 1.0 GHz, and both
+# inputs of each wrapper multiplexer are timed with it.
 
 # ============================================================================
 # Ports

@@ -536,13 +536,20 @@ handshake to idle.
 The three modes are set by pins and state, as the following table shows.
 Clock gates work in all three, with their test enable tied to ``scan_en``.
 
-=========  =============  ===========  ========  ================================
-Mode       ``test_mode``  ``scan_en``  BIST      Timed
-=========  =============  ===========  ========  ================================
-func       0              0            idle      functional paths, BIST muxes in
-bist       0              0            active    BIST paths to and from macros
-shift      1              1            held      scan chains at 100 MHz
-=========  =============  ===========  ========  ================================
+=========  =============  ===========  ==============  ================================
+Mode       ``test_mode``  ``scan_en``  BIST            Timed
+=========  =============  ===========  ==============  ================================
+func       0              0            idle, starting  functional and BIST paths, and
+                                       or ending       the BIST active flop's edges
+bist       0              0            active          BIST paths to and from macros
+shift      1              1            held            scan chains at 100 MHz
+=========  =============  ===========  ==============  ================================
+
+The BIST active flop switches at a core edge at the start and at the end of
+a run, with tiles flowing, so the functional constraints leave it free. Its
+paths to ``tile_ready``, the ingress, STATUS and every macro wrapper's
+multiplexers and clock gate enables are timed at 1.0 GHz there. The BIST
+constraints hold it at its running value.
 
 12 Memory BIST
 ==============

@@ -1,26 +1,30 @@
 # ============================================================================
 # named_paths.tcl
-# Worst setup paths between named endpoints
+# Worst paths between named endpoints, and from the BIST active flop
 # ============================================================================
 
 source flow/common.tcl
 
-set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set out  $::env(PATHS_OUT)
+# One corner a session, as in sign-off. PATHS_SDC replaces the mode's
+# constraints, so that a database can be timed under an earlier copy of them.
+set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set corner [expr {[info exists ::env(PATHS_CORNER)] ? $::env(PATHS_CORNER) : "SS"}]
+set sdc    [expr {[info exists ::env(PATHS_SDC)] ? $::env(PATHS_SDC) : [dict get $mode_sdcs $mode]}]
+set out    $::env(PATHS_OUT)
 
 read_db $::env(PATHS_ODB)
-foreach lib [concat [cell_libs SS] [macro_libs]] {
+foreach lib [concat [cell_libs $corner] [macro_libs]] {
   read_liberty $lib
 }
 
 # A routed database is timed with its extracted parasitics and built tree
 if {[info exists ::env(PATHS_SPEF)]} {
   set ::clock_tree_built 1
-  read_sdc [dict get $mode_sdcs $mode]
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
   read_spef $::env(PATHS_SPEF)
 } else {
-  read_sdc [dict get $mode_sdcs $mode]
+  read_sdc $sdc
   set_wire_parasitics
   estimate_parasitics -placement
 }
@@ -114,8 +118,65 @@ foreach {label starts ends} $enable_groups {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   report_checks -path_delay max {*}$from -to $ends -fields {input_pin slew cap fanout} -digits 1 > $out.$label
 }
+
+# ============================================================================
+# BIST active flop
+# ============================================================================
+
+# The flop switches at a core edge at the start and at the end of a BIST
+# run, with tiles flowing. Its worst late and early path to each kind of
+# load, in this mode and at this corner: the tile_ready port, the ingress
+# occupancy, STATUS bit 9 in the register read data, the macro clock gate
+# enables, the macro wrappers' enable, address and write data pins, and any
+# endpoint. A row that no path reaches is written as untimed, and fails.
+set bist_clock [get_pins -quiet bist_active_reg/CLK]
+if {[llength $bist_clock] != 1} {
+  puts "FAIL bist_active: no pin bist_active_reg/CLK"
+  exit 1
+}
+set macro_insts [get_cells -quiet -filter "ref_name =~ fakeregfile_*" *]
+set macro_inputs [get_pins -quiet -of_objects $macro_insts -filter "direction == input"]
+set bist_groups [list \
+  bist_ready    [get_ports tile_ready] \
+  bist_accept   [get_pins -quiet occupancy*_reg/D] \
+  bist_status   [get_pins -quiet {u_reg_if.core_rdata_q?9?_reg/D}] \
+  bist_gates    [dict get $enables macro] \
+  bist_macros   $macro_inputs \
+  bist_any      {}]
+puts $file ""
+puts $file [format "BIST active flop, mode %s, corner %s" $mode $corner]
+puts $file [format "%-14s %10s %10s  %s" path setup_ps hold_ps "worst setup end; worst hold end"]
+set bist_untimed {}
+foreach {label ends} $bist_groups {
+  if {$label ne "bist_any" && ![llength $ends]} {
+    puts "FAIL $label: no endpoint pins in this database"
+    exit 1
+  }
+  set to [expr {[llength $ends] ? [list -to $ends] : {}}]
+  set row [list $label]
+  set names {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -from $bist_clock {*}$to -group_path_count 1]
+    if {![llength $paths]} {
+      lappend row untimed
+      lappend names -
+      lappend bist_untimed "$label $delay"
+      continue
+    }
+    set path [lindex $paths 0]
+    lappend row [format %.1f [get_property $path slack]]
+    lappend names [get_full_name [get_property $path endpoint]]
+    report_checks -path_delay $delay -from $bist_clock {*}$to -fields {input_pin slew cap fanout} -digits 1 \
+      > $out.$label.$delay
+  }
+  puts $file [format "%-14s %10s %10s  %s" {*}$row [join $names "; "]]
+}
 close $file
 
+if {[llength $bist_untimed]} {
+  puts "FAIL [llength $bist_untimed] BIST active flop rows untimed: [join $bist_untimed {, }]"
+  exit 1
+}
 if {[llength $untimed]} {
   puts "FAIL [llength $untimed] clock gate enables untimed: [join [lrange $untimed 0 3] {, }]"
   exit 1

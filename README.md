@@ -165,8 +165,8 @@ The test command is
 which runs `make ci`: the reference model's self-check, the sign-off tool on
 the RTL (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through
 placement, the early sign-off run on the placed database, and the floorplan,
-pin order, four-state reset and code latency checks, each with its failing
-case, the failing case of the macro corner estimate, and the abstract check
+pin order, named-path report, four-state reset and code latency checks, each
+with its failing case, the failing case of the macro corner estimate, and the abstract check
 on the committed abstract with its failing case.
 
 CI also applies `eco/hold.patch` to a copy of the sources and runs the
@@ -184,16 +184,16 @@ code-ready-depth-fails`); the proof that its clock-gated RTL equals release
 three failing cases (`make LANES=8 gating-equiv gating-equiv-fails`); the
 ingress, lane and register read unit tests of `tests/ingress`, `tests/lane`
 and `tests/regif` with their failing cases; its flow through placement and
-the early sign-off run on the placed database; four-state reset and code
-latency; the abstract check on `views/l8` with its failing case; and the
+the early sign-off run on the placed database; the named-path report and
+its failing case; four-state reset and code latency; the abstract check on `views/l8` with its failing case; and the
 check that its pin order equals its generator's output (`make
 derived-pins-check`). The derivative's mutants are left out of CI, and
 were run in run 013.
 
 `make signoff` rebuilds the block to GDS and views, runs every sign-off
 check, then the timing model check, the project's floorplan check on the
-final database, scan shift, four-state reset, code latency and the macro
-corner estimate, then does the same for the release 1.1 ECO
+final database, scan shift, four-state reset, code latency, the macro
+corner estimate and the named-path report at SS and FF, then does the same for the release 1.1 ECO
 (`make signoff-level ECO=eco1`) on that database. The L=8 derivative is
 built and signed off the same way beside them (`make signoff-level
 LANES=8`), each level at `THREADS` threads, with the routing and closing
@@ -217,7 +217,11 @@ and the pin order. `make views-update` copies the text views into `views/`,
 where they are committed. `make model-check` compares the Liberty models with
 the routed block at every port, `make worst-paths` writes the worst paths
 after a sign-off run, and `make pictures` the layout, congestion and clock
-tree pictures. With `ECO=eco1`, each of these works on the release 1.1 ECO,
+tree pictures. `make named-paths NAMED_STAGE=6_final NAMED_CORNER=SS` (or
+`FF`) times the named risks, the clock gate enables and the worst setup and
+hold path from the BIST active flop to each kind of load on the final
+database with sign-off's parasitics, and fails on a row that no path
+reaches. `make signoff` runs it at both corners on every level. With `ECO=eco1`, each of these works on the release 1.1 ECO,
 and `make ECO=eco1 pictures` also marks the ECO's added and removed cells
 (`runs/010_eco1_cells.png`). The integration notes are [doc/integration.rst](doc/integration.rst).
 
