@@ -37,7 +37,8 @@ in the record of its release run, run 010.
 
 The timing models of release 1.1 differ from those of release 1.0 by more
 than 0.5 ps only on the arcs in the following table. These are the model
-check's figures of ``make ECO=eco1 model-check`` on run 010's views. The
+check's figures of ``make model-check`` and ``make ECO=eco1 model-check`` on
+run 016's views. The
 ``tile_ready`` arcs now pass the ECO's ready gate, and chips that read
 ``tile_ready`` late in the cycle lose 43.3 ps of its margin at SS.
 
@@ -45,7 +46,7 @@ check's figures of ``make ECO=eco1 model-check`` on run 010's views. The
 Model figure                            1.0 SS     1.1 SS     1.0 FF     1.1 FF
 ======================================  =========  =========  =========  =========
 ``tile_ready`` clock-to-output, long    654.2 ps   697.5 ps   374.8 ps   396.6 ps
-``tile_ready`` clock-to-output, short   490.6 ps   518.8 ps   281.0 ps   294.6 ps
+``tile_ready`` clock-to-output, short   475.7 ps   503.5 ps   281.0 ps   294.6 ps
 ``bist_*`` clock-to-output, short       361.8 ps   367.2 ps   202.4 ps   204.3 ps
 ======================================  =========  =========  =========  =========
 
@@ -189,7 +190,7 @@ corner a session, from the functional constraints without
   variation. The chip's own derates apply to them as to any cell.
 - It keeps one delay per output edge, from the longest path. A chip that
   reads hold from the model alone sees the block's outputs change too late,
-  by up to 144.5 ps at SS and 88.8 ps at FF on ``tile_ready``, and by up
+  by up to 159.4 ps at SS and 88.8 ps at FF on ``tile_ready``, and by up
   to 27.4 ps at SS and 13.6 ps at FF on the other outputs.
 - The clock-to-output table of each output is the last driver's own table
   moved to the path's delay, so it leaves out the wire from that driver to
@@ -204,7 +205,8 @@ the routed block at 10 fF. The chip reads each corner as a pair::
 
 What the models give at the pins, against the clock edge at the block's
 clock pin, is given in the following table, with the block's own timing
-under its 5% derates beside it. The worst port of each interface is shown.
+under its 5% derates beside it, from the model check of run 016. The worst
+port of each interface is shown.
 Inputs give their setup and hold times, outputs their longest and shortest
 clock-to-output.
 
@@ -215,7 +217,7 @@ Interface   Figure                           Model, SS   Block, SS    Model, FF 
 tile        input setup                      156.0 ps    181.3 ps     86.7 ps     102.1 ps
 tile        input hold                       113.2 ps    128.4 ps     84.4 ps     93.8 ps
 tile        ``tile_ready``, longest          654.2 ps    693.8 ps     374.8 ps    400.1 ps
-tile        ``tile_ready``, shortest         490.6 ps    466.1 ps     281.0 ps    266.9 ps
+tile        ``tile_ready``, shortest         475.7 ps    451.9 ps     281.0 ps    266.9 ps
 code        ``code_ready`` setup             181.8 ps    208.4 ps     118.4 ps    135.3 ps
 code        ``code_ready`` hold              90.4 ps     107.1 ps     68.3 ps     77.9 ps
 code        outputs, longest                 432.8 ps    455.3 ps     230.5 ps    242.9 ps
@@ -332,6 +334,40 @@ The block's worst hold slack is +7.1 ps at FF, on a scan path from one
 flop's output to the next flop's scan input. Flat timing at the chip level
 can read hold inside a block a few ps worse than the block alone, so the
 chip's own flat timing run must check these paths.
+
+5.5 BIST start and end
+----------------------
+
+The BIST active flop (``bist_active_reg``) rises at the core edge after the
+synchronized start of a run and falls at the edge that ends it, while tiles
+may be flowing. In the same cycle ``tile_ready`` changes at the port and
+every macro wrapper switches its enables, address, write data and clock
+gate enables between the functional inputs and the BIST controller. The
+functional constraints therefore leave the flop free, and sign-off times
+these paths at 1.0 GHz with the functional derates and uncertainty. The BIST
+constraints hold the flop at its running value.
+
+The worst path from the flop to each kind of load is given in the following
+table for both releases, with sign-off's parasitics of run 016 (``make
+named-paths NAMED_STAGE=6_final`` at each corner). Setup is at SS and hold
+at FF, in ps.
+
+=======================================  ========  ========  ========  ========
+Load                                     1.0       1.0       1.1       1.1
+                                         setup     hold      setup     hold
+=======================================  ========  ========  ========  ========
+``tile_ready`` port (400 ps budget)      +246.2    +145.5    +217.0    +157.9
+ingress occupancy                        +413.1    +120.1    +383.6    +132.6
+STATUS bit 9 read data                   +630.8    +91.3     +630.9    +91.3
+macro clock gate enables                 +177.1    +156.9    +177.2    +156.9
+macro enable, address and write data     +169.4    +47.6     +169.3    +47.7
+any endpoint                             +169.4    +28.4     +169.3    +28.3
+=======================================  ========  ========  ========  ========
+
+The worst hold path of all is the flop's own scan output into the next
+flop's scan input. In release 1.1 the ``tile_ready`` path also passes the
+HOLD gate. The rows that end at the macros rest on their typical views and
+are estimates (section 5.4).
 
 6 Routing and supply
 ====================
@@ -624,6 +660,25 @@ only. ``make LANES=8 macro-corners`` estimates them with the kit's scaled
 ratios at +41.1 ps of setup at SS and +21.7 ps of hold at FF in func,
 against +67.9 ps and +9.1 ps under the sign-off constraints. Both are
 estimates until the macros have views at SS and FF.
+
+Release 2.1 on main, not yet signed off, leaves the BIST active flop free
+in its functional constraints as section 5.5 describes. The worst path from
+the flop to each kind of load is given in the following table, from run
+016 with sign-off's parasitics, setup at SS and hold at FF.
+
+=======================================  ========  ========
+Load                                     Setup     Hold
+=======================================  ========  ========
+``tile_ready`` port (400 ps budget)      +188.2    +164.3
+ingress occupancy                        +271.7    +202.5
+STATUS bit 9 read data                   +704.1    +63.9
+macro clock gate enables                 +291.7    +137.7
+macro enable, address and write data     +82.3     +23.4
+any endpoint                             +82.3     +23.4
+=======================================  ========  ========
+
+Release 2.0's constraints and views, at its commit b40021f, hold the flop
+by case analysis, so its sign-off did not time these paths.
 
 12.4 Power, IR drop and heat
 ----------------------------

@@ -43,6 +43,17 @@ Release  Commit    Run     Sign-off
 2.0      b40021f   014     ``SIGNOFF PASS thebe_tce_l8: 31 passed``
 =======  ========  ======  ==========================================
 
+The constraints of all three release commits hold the BIST active flop by
+case analysis, so their sign-off left the paths that the flop launches at
+the start and end of a BIST run untimed at 1.0 GHz. The functional
+constraints on main leave it free. Run 016 rebuilt releases 1.0 and 1.1
+from main, each database equal to the one its release commit's constraints
+give, and signed them off again with ``SIGNOFF PASS thebe_tce: 31 passed``
+and ``SIGNOFF PASS thebe_tce_eco1: 32 passed``. Every path from the flop
+met. Their func SDC and SS min-delay Liberty views on main replace those of
+the release commits, and the other views are unchanged. Release 2.0 was
+not timed again.
+
 1 Contents
 ==========
 

@@ -72,6 +72,10 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 015   514689b   sign-off    +5.7       0.0       -2.0      0         0      9,403     015_l8_gating_first_pass (SIGNOFF OPEN, 3 misses)
 015   f8e3c08   sign-off    +9.7       0.0       +7.1      0         0      7,156     015_l8_gating_first_pass (release 1.0 rebuilt)
 015   f8e3c08   sign-off    +9.7       0.0       +7.1      0         0      7,159     015_l8_gating_first_pass (release 1.1 rebuilt)
+016a  ddf6652   closing     -          -         -         -         -      -         016_bist_active_paths (release 1.0, earlier constraints, equal)
+016   1ed5ea4   sign-off    +9.7       0.0       +7.1      0         0      7,156     016_bist_active_paths (release 1.0, flop free)
+016   1ed5ea4   sign-off    +9.7       0.0       +7.1      0         0      7,159     016_bist_active_paths (release 1.1, flop free)
+016   1ed5ea4   sign-off    +5.7       0.0       -2.0      0         0      9,403     016_bist_active_paths (release 2.1, SIGNOFF OPEN)
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
 
 2 RTL freeze

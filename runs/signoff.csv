@@ -31,7 +31,7 @@ thebe_tce_eco1,period_ns,1
 thebe_tce_eco1,power_mw,49.0024
 thebe_tce_eco1,setup_slack_ns,0.009707
 thebe_tce_eco1,synth_cells,50679
-thebe_tce_eco1,timed_endpoints,48678
+thebe_tce_eco1,timed_endpoints,48679
 thebe_tce_eco1,wire_length_um,287668
 thebe_tce_l8,bench_bist_cycles,647
 thebe_tce_l8,bench_cycles_per_block,128

@@ -1957,7 +1957,6 @@ set_case_analysis 0 [get_ports {scan_in[7]}]
 set_case_analysis 0 [get_ports {scan_in[8]}]
 set_case_analysis 0 [get_ports {scan_in[9]}]
 set_case_analysis 0 [get_ports {test_mode}]
-set_case_analysis 1 [get_pins {bist_active_reg/QN}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]

@@ -48,6 +48,21 @@ latency and the macro corner estimate. At that release `signoff/pending`
 was empty. The run record is `runs/010_release_1_1.rst`, and the chip team's reference is
 [doc/integration.rst](doc/integration.rst).
 
+The functional constraints on main leave the BIST active flop
+(`bist_active_reg`) free, so that the paths it launches at the start and
+end of a BIST run, to `tile_ready`, the ingress, STATUS and every macro
+wrapper's multiplexers and clock gate enables, are timed at 1.0 GHz
+(integration notes, section 5.5). The release commits' constraints held it
+by case analysis. Run 016
+([runs/016_bist_active_paths.rst](runs/016_bist_active_paths.rst)) rebuilt
+releases 1.0 and 1.1 on main, each database equal to the one the earlier
+constraints give and with run 010's figures, and signed them off again:
+`SIGNOFF PASS thebe_tce: 31 passed` and `SIGNOFF PASS thebe_tce_eco1: 32
+passed`, with every own check passed. Every path from the flop met, the
+worst by +169.4 ps of setup at SS and +28.3 ps of hold at FF. The func SDC
+and SS min-delay Liberty views of both releases were renewed on main, and
+the chip takes those views from main rather than from the release commits.
+
 The targets of the specification against the measured results of release
 1.1 (run 010) are given in the following table. Release 1.0's figures,
 from run 008, are the same except where the last column says otherwise.
@@ -101,7 +116,14 @@ the closing stage's hold repair off because its incremental route did not
 converge; the floorplan check's utilization of 47.81% in release 2.0's
 outline; and the recorded figures, which stay release 2.0's until release
 2.1 closes. Run 015 also rebuilt releases 1.0 and 1.1 from main byte for
-byte equal to run 010, each to `SIGNOFF PASS`.
+byte equal to run 010, each to `SIGNOFF PASS`. Run 016 rebuilt release 2.1
+on main with the BIST active flop free in its functional constraints, to
+the same figures and the same open items. Every path from the flop met,
+the worst by +82.3 ps of setup at SS and +23.4 ps of hold at FF.
+
+Release 2.0's constraints and views, at its commit b40021f, hold the BIST
+active flop by case analysis, so its sign-off did not time the paths from
+the flop at 1.0 GHz, and they were not timed on its database here.
 
 Release 2.0's figures follow. Run 013
 ([runs/013_l8_closure.rst](runs/013_l8_closure.rst)) built it with the
@@ -133,10 +155,10 @@ What is closed and open for each level is given in the following table.
 
 | Level | Configuration | Figures from | Closed | Open |
 |---|---|---|---|---|
-| `thebe_tce` (release 1.0) | `signoff/thebe_tce.toml` | run 010, rebuilt in runs 012 and 014 | every sign-off check and own check | no ATPG |
-| `thebe_tce_eco1` (release 1.1) | `signoff/thebe_tce_eco1.toml` | run 010, rebuilt in runs 012 and 014 | every sign-off check and own check | no ATPG |
-| `thebe_tce_l8`, release 2.0 (commit b40021f) | `signoff/thebe_tce_l8.toml` at that commit | run 013, rebuilt in run 014 | every sign-off check and own check | no ATPG; hottest logic tile not beside the thermal sensor keep-out; macro timing and power are estimates |
-| `thebe_tce_l8`, release 2.1 on main (not signed off) | `signoff/thebe_tce_l8.toml` | run 015 (first pass) | power target, idle target, gating proof, bench and gate-level runs, equivalence, setup, IR drop, DRC and LVS, every own check but the floorplan's utilization | hold -1.96 ps at FF with the closing stage's hold repair off; utilization 47.81% at the floorplan; recorded figures; clock tree spread and hold buffers; no ATPG; macro timing and power are estimates |
+| `thebe_tce` (release 1.0) | `signoff/thebe_tce.toml` | run 010, rebuilt in runs 012 and 014, signed off again on main in run 016 | every sign-off check and own check, paths from the BIST active flop | no ATPG |
+| `thebe_tce_eco1` (release 1.1) | `signoff/thebe_tce_eco1.toml` | run 010, rebuilt in runs 012 and 014, signed off again on main in run 016 | every sign-off check and own check, paths from the BIST active flop | no ATPG |
+| `thebe_tce_l8`, release 2.0 (commit b40021f) | `signoff/thebe_tce_l8.toml` at that commit | run 013, rebuilt in run 014 | every sign-off check and own check | paths from the BIST active flop untimed by its constraints; no ATPG; hottest logic tile not beside the thermal sensor keep-out; macro timing and power are estimates |
+| `thebe_tce_l8`, release 2.1 on main (not signed off) | `signoff/thebe_tce_l8.toml` | run 015 (first pass), rebuilt in run 016 | power target, idle target, gating proof, bench and gate-level runs, equivalence, setup, paths from the BIST active flop, IR drop, DRC and LVS, every own check but the floorplan's utilization | hold -1.96 ps at FF with the closing stage's hold repair off; utilization 47.81% at the floorplan; recorded figures; clock tree spread and hold buffers; no ATPG; macro timing and power are estimates |
 
 The derivative's figures are given in the following table.
 
