@@ -113,6 +113,23 @@ to read address bit 2 of candidate bank 7. No path missed, so no level
 needed a repair. The rows that end at the macros rest on the macros'
 typical timing views and are estimates, like every macro path.
 
+The worst setup path at L=8 passes the flop's buffer tree, which the flow
+built from the merged constraints, and a hold buffer at the macro pin. Its
+report at SS, shortened, reads::
+
+    Startpoint: bist_active_reg
+                          352.7  352.7   clock network delay (propagated)
+        16   22.0   88.8  118.1  470.9 v bist_active_reg/QN (SDFHx4_ASAP7_75t_R)
+        42   42.0  142.6   71.6  552.9 v place5637/Y (BUFx3_ASAP7_75t_L)
+        39   32.5   69.8   61.7  736.6 v place5635/Y (BUFx5_ASAP7_75t_L)
+        65   46.2   76.4   49.5  803.7 v place5634/Y (BUFx6f_ASAP7_75t_L)
+        86   60.9  129.9   93.7  946.1 v place5633/Y (BUFx5_ASAP7_75t_L)
+         1    1.9   31.1   73.8 1063.9 v _094788_/Y (AO21x1_ASAP7_75t_R)
+         1    6.0  116.5  164.3 1228.6 v hold5962/Y (HB4xp67_ASAP7_75t_R)
+                    87.4    1.2 1229.8 v u_tile_buffer.g_bank[2].u_sram.u_macro/wdata_in[60] (fakeregfile_64x64)
+                                1312.1   data required time
+                                  82.3   slack (MET)
+
 5 Sign-off
 ==========
 
