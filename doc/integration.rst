@@ -678,7 +678,12 @@ any endpoint                             +82.3     +23.4
 =======================================  ========  ========
 
 Release 2.0's constraints and views, at its commit b40021f, hold the flop
-by case analysis, so its sign-off did not time these paths.
+by case analysis, so its release sign-off did not time these paths. Run 016
+rebuilt release 2.0 and timed it with the functional constraints of main.
+Every path from the flop met, the worst by +111.7 ps of setup at SS and
++32.9 ps of hold at FF, and sign-off's slack check passed. A chip that
+integrates release 2.0 removes the case analysis on ``bist_active_reg/QN``
+from that release's func SDC view.
 
 12.4 Power, IR drop and heat
 ----------------------------

@@ -51,8 +51,11 @@ from main, each database equal to the one its release commit's constraints
 give, and signed them off again with ``SIGNOFF PASS thebe_tce: 31 passed``
 and ``SIGNOFF PASS thebe_tce_eco1: 32 passed``. Every path from the flop
 met. Their func SDC and SS min-delay Liberty views on main replace those of
-the release commits, and the other views are unchanged. Release 2.0 was
-not timed again.
+the release commits, and the other views are unchanged. Run 016 also
+rebuilt release 2.0 from b40021f and timed its database with main's
+functional constraints. Sign-off's slack check passed and every path from
+the flop met. Release 2.0 was not signed off again in full, and its views
+stay those of its commit.
 
 1 Contents
 ==========

@@ -130,6 +130,34 @@ report at SS, shortened, reads::
                                 1312.1   data required time
                                   82.3   slack (MET)
 
+Release 2.0 was rebuilt from a clone of its commit b40021f with ``make
+LANES=8 gds THREADS=8``, after the other levels, to the figures of run 013
+(setup +5.1 ps, hold +7.5 ps in its closing stage, whose hold repair added
+nothing). Its own constraints hold the flop, so its database was timed with
+the functional constraints of main in place of its own: ``signoff run
+--only parasitics`` and ``--only slack`` in that clone, with main's
+``constraints/thebe_tce_func.sdc`` copied over its own, then the report
+from main at each corner. Under its own constraints the report failed with
+all 12 rows untimed, as on the other levels. Under main's every row met, as
+the following table shows in ps.
+
+===============  ========  ========
+Row              Setup     Hold
+===============  ========  ========
+bist_ready       +230.8    +155.9
+bist_accept      +238.6    +229.4
+bist_status      +713.1    +57.7
+bist_gates       +171.1    +170.5
+bist_macros      +111.7    +58.5
+bist_any         +111.7    +32.9
+===============  ========  ========
+
+Sign-off's slack check on that database passed, 63 of 63 items, with
+setup +5.1 ps and hold +7.5 ps, the figures of its release::
+
+    PASS  slack        63 of 63 items passed, 351 s
+    figures: period_ns=1 setup_slack_ns=0.005072 hold_slack_ns=0.007479
+
 5 Sign-off
 ==========
 
@@ -180,5 +208,7 @@ The model check passed at both corners on every level.
 7 Not run
 =========
 
-- Release 2.0, commit b40021f, was not signed off again. REL20
+- Release 2.0 was timed with main's functional constraints, but not signed
+  off again in full, and no views were built for it. Its views at b40021f
+  keep the case analysis line.
 - No ATPG was run.

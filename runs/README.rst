@@ -76,6 +76,7 @@ Run   Commit    Stage       Setup WNS  TNS       Hold WHS  Overflow  DRC    Area
 016   1ed5ea4   sign-off    +9.7       0.0       +7.1      0         0      7,156     016_bist_active_paths (release 1.0, flop free)
 016   1ed5ea4   sign-off    +9.7       0.0       +7.1      0         0      7,159     016_bist_active_paths (release 1.1, flop free)
 016   1ed5ea4   sign-off    +5.7       0.0       -2.0      0         0      9,403     016_bist_active_paths (release 2.1, SIGNOFF OPEN)
+016   b40021f   sign-off    +5.1       0.0       +7.5      -         -      -         016_bist_active_paths (release 2.0, slack only, flop free)
 ====  ========  ==========  =========  ========  ========  ========  =====  ========  =================================
 
 2 RTL freeze

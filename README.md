@@ -122,8 +122,14 @@ the same figures and the same open items. Every path from the flop met,
 the worst by +82.3 ps of setup at SS and +23.4 ps of hold at FF.
 
 Release 2.0's constraints and views, at its commit b40021f, hold the BIST
-active flop by case analysis, so its sign-off did not time the paths from
-the flop at 1.0 GHz, and they were not timed on its database here.
+active flop by case analysis, so its release sign-off did not time the
+paths from the flop at 1.0 GHz. Run 016 rebuilt release 2.0 from that
+commit, with the figures of run 013, and timed its database with main's
+functional constraints in place of its own. Sign-off's slack check passed
+(63 of 63, setup +5.1 ps, hold +7.5 ps), and every path from the flop met,
+the worst by +111.7 ps of setup at SS and +32.9 ps of hold at FF. Release
+2.0 was not signed off again in full, and its views at b40021f still carry
+the case analysis line.
 
 Release 2.0's figures follow. Run 013
 ([runs/013_l8_closure.rst](runs/013_l8_closure.rst)) built it with the
@@ -157,7 +163,7 @@ What is closed and open for each level is given in the following table.
 |---|---|---|---|---|
 | `thebe_tce` (release 1.0) | `signoff/thebe_tce.toml` | run 010, rebuilt in runs 012 and 014, signed off again on main in run 016 | every sign-off check and own check, paths from the BIST active flop | no ATPG |
 | `thebe_tce_eco1` (release 1.1) | `signoff/thebe_tce_eco1.toml` | run 010, rebuilt in runs 012 and 014, signed off again on main in run 016 | every sign-off check and own check, paths from the BIST active flop | no ATPG |
-| `thebe_tce_l8`, release 2.0 (commit b40021f) | `signoff/thebe_tce_l8.toml` at that commit | run 013, rebuilt in run 014 | every sign-off check and own check | paths from the BIST active flop untimed by its constraints; no ATPG; hottest logic tile not beside the thermal sensor keep-out; macro timing and power are estimates |
+| `thebe_tce_l8`, release 2.0 (commit b40021f) | `signoff/thebe_tce_l8.toml` at that commit | run 013, rebuilt in runs 014 and 016 | every sign-off check and own check; paths from the BIST active flop met under main's functional constraints (run 016) | its own constraints and views hold the BIST active flop; no ATPG; hottest logic tile not beside the thermal sensor keep-out; macro timing and power are estimates |
 | `thebe_tce_l8`, release 2.1 on main (not signed off) | `signoff/thebe_tce_l8.toml` | run 015 (first pass), rebuilt in run 016 | power target, idle target, gating proof, bench and gate-level runs, equivalence, setup, paths from the BIST active flop, IR drop, DRC and LVS, every own check but the floorplan's utilization | hold -1.96 ps at FF with the closing stage's hold repair off; utilization 47.81% at the floorplan; recorded figures; clock tree spread and hold buffers; no ATPG; macro timing and power are estimates |
 
 The derivative's figures are given in the following table.
