@@ -61,7 +61,7 @@ constraints give and with run 010's figures, and signed them off again:
 passed`, with every own check passed. Every path from the flop met, the
 worst by +169.4 ps of setup at SS and +28.3 ps of hold at FF. The func SDC
 and SS min-delay Liberty views of both releases were renewed on main, and
-the chip takes those views from main rather than from the release commits.
+the chip should take those views from main rather than from the release commits.
 
 The targets of the specification against the measured results of release
 1.1 (run 010) are given in the following table. Release 1.0's figures,
